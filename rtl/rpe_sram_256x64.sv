@@ -1,0 +1,58 @@
+// ----------------------------------------------------------------------------
+// rpe_sram_256x64.sv: 256x64 SRAM with its BIST collar
+// ----------------------------------------------------------------------------
+
+module rpe_sram_256x64 (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          mbist_mode,
+
+  // Functional port
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [63:0]   wd_in,
+  output logic [63:0]   rd_out,
+
+  // BIST engine
+  input  logic          bist_ce,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic          bist_wbit,
+  input  logic          bist_cmp,
+  input  logic          bist_ebit,
+  output logic          fail
+);
+
+  logic          macro_ce;
+  logic          macro_we;
+  logic [7:0]    macro_addr;
+  logic [63:0]   macro_wd;
+  logic          mismatch;
+
+  // Collar
+  assign macro_ce   = mbist_mode ? bist_ce : ce_in;
+  assign macro_we   = mbist_mode ? bist_we : we_in;
+  assign macro_addr = mbist_mode ? bist_addr : addr_in;
+  assign macro_wd   = mbist_mode ? {64{bist_wbit}} : wd_in;
+
+  assign mismatch = bist_cmp & (rd_out != {64{bist_ebit}});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fail <= 1'b0;
+    end else if (mbist_mode & mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wd),
+    .rd_out  (rd_out)
+  );
+
+endmodule
