@@ -1,0 +1,161 @@
+=================================================
+Design review: run-length predicate evaluator
+=================================================
+
+1  Findings
+===========
+
+The architecture plan was reviewed before any design work by working
+concrete cases through it, and findings DR-1 to DR-20 were each shown with a
+failing case. A second reading of the plan added cases R2-1 to R2-6. Every
+finding held, and each was fixed in the specification and the Interface
+specification before the RTL was written. The findings, their fixes and the
+bench run or make target that covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Column 0 of lane 0 with 1-row runs and columns 1 to 3 with 1,000-row runs, sent round-robin, fills columns 1 to 3 while the merge waits on column 0, and both ``tready`` stay low for every lane.
+     - high
+     - Row order across both ports is an interface rule, checked by the testbench, and a sticky order error flags a full column whose lane waits on an empty one.
+     - ``+test=random`` (seeds 1 and 2), ``+test=errors``
+   * - DR-2
+     - A column entry and a selection record fill all 64 bits, so a ``tlast`` flag in the SRAM is lost behind a backlog, and an all-padding ``tlast`` beat carries no run at all.
+     - high
+     - Queues of batch-end marks in flip-flops beside every column FIFO and record FIFO, pushed for every ``tlast`` beat.
+     - ``+test=batches``
+   * - DR-3
+     - The lanes leave reset on different cycles, so a beat accepted before lane 5 is out of reset is dropped and its credit lost.
+     - high
+     - Ports open only when every lane is ready, the block is configured and not in MBIST, and credits load when their lane leaves reset.
+     - ``+test=resets``, four-state check in ``make signoff``
+   * - DR-4
+     - An update issued during a core reset gets no answer, a capture cut by a core reset returns a cleared snapshot, and an update in mid-batch changes the bounds inside a batch.
+     - high
+     - The core answers only out of reset, ``ring_busy`` shows an open handshake, a configured bit gates the ports, the snapshot has no reset, and lanes load at batch boundaries.
+     - ``+test=ring``, ``+test=resets``
+   * - DR-5
+     - A 408 x 163 um core holds a 126.0 um macro stack and a 36 um strip with 1 um left for every halo and row.
+     - high
+     - Core height set by the stack as well as by utilization, at least 174.0 um with 2.0 um halos.
+     - ``make floorplan``, ``make check-floorplan``
+   * - DR-6
+     - The planned storage implies about 37,500 scan flip-flops, far beyond the cell and area estimates, and the die was sized before the scan swap.
+     - high
+     - Size rebuilt from the storage with a flip-flop budget per lane, utilization counted with SDFHx1 area, sizes corrected at the first synthesis.
+     - ``make synth``, ``make place``
+   * - DR-7
+     - With the lane input FIFOs in the south strip, its rows reach 71 to 76% before repeaters, and the buses take about 800 of 984 usable M4 and M6 tracks.
+     - medium
+     - Lane FIFOs moved into the lane channels, collection bus on M6 over the macro stacks.
+     - ``make place``
+   * - DR-8
+     - With ``clk`` and ``ring_clk`` unrelated in shift, a ring edge near the lockup latch's 5 ns transfer goes metastable, and stitching by location alone crosses the domains many times.
+     - medium
+     - Both clocks in phase in shift and declared synchronous, chains grouped by domain with at most one crossing each.
+     - ``make signoff`` (shift timing, shift simulation)
+   * - DR-9
+     - A 50 ps SRAM clock lead at SS is about 27 ps at FF, which leaves about 4 ps of hold margin on 3,190 SRAM inputs and costs 50 ps of setup.
+     - medium
+     - SRAM clock pins on the register tree, any lead chosen from the first clock-tree run, hold repair for the rest.
+     - ``make signoff`` (FF hold at SRAM pins, ``func`` and ``mbist``)
+   * - DR-10
+     - One beat register per lane limits three lanes to 3 records per cycle, a grant cap per lane starves lane 0, one kind can wait on the other, and a staging read that wins over a bus write drops a beat.
+     - medium
+     - Two beat registers per lane, credits from one pool counted against staging space, a kind started on its first record or mark, bus writes first.
+     - ``+test=egress``
+   * - DR-11
+     - A clock gate whose enable is low during reset or MBIST withholds the edge, so a register stays unknown after reset and every macro fails MBIST.
+     - high
+     - Every gate enable includes the local reset, and ``mbist_mode`` where BIST logic or an SRAM sits behind it.
+     - ``+test=mbist``, four-state check in ``make signoff``
+   * - DR-12
+     - Address 128 of the 8-bit lane sequence aliases location 0 of the 128-deep selection queue and fails every good one, and the reset that ends MBIST clears the fail bits before they are read.
+     - high
+     - Chip enable and compare masked at 128 and above, fail bits read by a capture while ``mbist_mode`` is high.
+     - ``+test=mbist``, ``+test=mbist_fault``
+   * - DR-13
+     - With one SRAM write or bypass per cycle into a column, a lane takes 1 run per cycle and the block 6 against 10.
+     - high
+     - A write stage of one beat per column, and the envelope of ten columns stated in the interface.
+     - ``+test=workload``
+   * - DR-14
+     - A column popped in every segment while it holds a backlog costs a write and a read per run on one port, giving 0.5 to 0.7 segments per cycle.
+     - high
+     - The envelope is stated, the workload runs inside it, and the rate outside it is reported.
+     - ``+test=workload``, ``+test=hot_column``
+   * - DR-15
+     - 65,538 runs of 65,535 rows wrap the 32-bit end row, and the merge pops an end row below the start.
+     - medium
+     - End rows restart with every batch, totals are 33 bits, and a run over the limit is clipped with a sticky overflow bit.
+     - ``+test=errors``
+   * - DR-16
+     - A shift at the second ring edge after a ring reset is taken at random, a fixed busy length can drop the next shift, and the sticky bits have no clear but a core reset.
+     - medium
+     - ``ring_busy``, a stated first edge after a ring reset, one operation per edge, sticky bits cleared by the capture that reads them.
+     - ``+test=ring``
+   * - DR-17
+     - A trunk fed from the west end and balanced at SS drifts by about 72 ps between the west and east port registers at FF, against a limit of 30 ps.
+     - high
+     - Root carried to the middle of the south strip and split east and west with equal wire and the same cells.
+     - ``make signoff`` (skew at SS and FF)
+   * - DR-18
+     - ``m_tvalid`` from the west output stage misses the east pin by about 30 ps, and ``m_tready`` into the west select by about 23 ps.
+     - medium
+     - ``m_tvalid`` from a copy flip-flop at the east end, ``m_tready`` on M6 or M7 with low-Vt repeaters.
+     - ``make signoff`` (port budgets in ``func`` and ``mbist``)
+   * - DR-19
+     - With no strap widths, pitches or feed pitch the 3% limit cannot be checked, and M7 fed every 100 um uses all of it.
+     - medium
+     - Grid dimensions, an assumed tile M8 pitch of 40 um and the feed points stated, 9.0 mV derived at the average density.
+     - ``make signoff`` (IR drop)
+   * - DR-20
+     - Pin flip-flop, lane input register, FIFO write, pop, credit and ``tready`` flip-flop give ``tready`` in cycle 6, over the skid depth of 5.
+     - high
+     - FIFO written straight from the broadcast and ``tready`` loaded from the counter's next value, 4 cycles, or 5 with one more register.
+     - ``+test=credit``
+   * - R2-1
+     - Column 0 sends five short batches before columns 1 to 3 start, its mark queue fills, its fifth beat blocks the lane FIFO, and both ``tready`` stay low.
+     - high
+     - Batch n+1 of a lane is presented only after its four ``tlast`` beats of batch n were accepted in an earlier cycle, and row order is compared within one batch only.
+     - ``+test=batches``, rule checks in every run
+   * - R2-2
+     - With credits offered round-robin regardless of demand, five idle lanes end up holding all 13 credits and the one producing lane hangs.
+     - high
+     - Credits go only to lanes that have started a beat, from a pool of the free staging space (128 beats).
+     - ``+test=egress``
+   * - R2-3
+     - A core-ready flag cleared asynchronously drops ``tready`` and ``m_tvalid`` inside the data mover's setup window.
+     - high
+     - Assertion of ``rst_n`` synchronized, handshake outputs closed from flip-flops at a clock edge, lanes reset one cycle later.
+     - ``+test=resets``, ``make signoff`` (output timing, crossings)
+   * - R2-4
+     - A column on port 1 in batch 1 and port 0 in batch 2 has batch 2's first beat queued ahead of batch 1's ``tlast`` beat taken in the same cycle.
+     - high
+     - The first beat of the next batch is accepted in a later cycle than the ``tlast`` beats, and the testbench checks it at the ports.
+     - ``+test=batches``
+   * - R2-5
+     - A ring reset clears the request and the ring bytes at one edge while the core still sees the request, so lanes can load cleared or changing bits and set the configured bit.
+     - medium
+     - The request is cleared first and the bytes one ring period (12 ``clk`` cycles) later, and an abandoned update leaves the configured bit unchanged.
+     - ``+test=ring``, ``+test=resets``
+   * - R2-6
+     - Under continuous traffic with staggered batches no cycle finds every lane idle, so an update never completes and ``ring_busy`` stays high.
+     - high
+     - Each lane loads its own shadow registers at its next batch boundary, and the acknowledge follows the last lane.
+     - ``+test=ring``
+
+2  Runs
+=======
+
+The bench runs are selected with ``+test=NAME``: ``workload``, ``mbist``,
+``mbist_fault``, ``random`` (seeds 1 and 2), ``resets``, ``ring``,
+``errors``, ``batches``, ``hot_column``, ``egress`` and ``credit``. Their
+content is given in the Specification, section 11.

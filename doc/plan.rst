@@ -1,0 +1,699 @@
+=================================================
+Specification: run-length predicate evaluator
+=================================================
+
+1  Function
+===========
+
+The run-length predicate evaluator (level ``rpe``, top module ``rpe_top``)
+is the evaluator of one query tile. It takes run-length encoded columns from
+the tile's data mover on two 256-bit AXI4-Stream inputs, merges the four
+columns of each lane into segments, evaluates a range predicate and a truth
+table on every segment, and returns merged output runs and qualifying row
+ranges on one 256-bit AXI4-Stream output. It is built flat on ASAP7 for a
+1.2 GHz core clock, with six lanes, 38 SRAM macros, memory BIST and 16 scan
+chains. What is seen at the ports and registers is given in the Interface
+specification.
+
+The block is sized for one segment per lane per cycle, ten ingress runs per
+cycle and four egress records per cycle, inside the traffic envelope of the
+Interface specification, section 6. The lane count ``LANES`` in ``rpe_pkg``
+is 6 and may take any value from 3 to 7. The top is never synthesized with a
+parameter override.
+
+2  Structure
+============
+
+Data flows from the ingress pins at the middle of the south edge along the
+south strip into six lanes, up each lane's channel between its macro stacks,
+back down to the collection bus in the south strip, and west to the egress
+packer and the egress pins at the west end. The units are listed below.
+
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Unit                   | Module                       | Count | Function                                         |
++========================+==============================+=======+==================================================+
+| Reset control          | ``rpe_reset_sync``,          | 1     | Synchronizes ``rst_n``, closes the handshake     |
+|                        | ``rpe_reset_ctrl``           |       | outputs, then resets the units and lanes         |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Ingress distributor    | ``rpe_ingress``              | 1     | Pin capture, broadcast to the lanes, one credit  |
+|                        |                              |       | counter per lane, ``s0_tready`` and              |
+|                        |                              |       | ``s1_tready``                                    |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Lane input FIFO        | ``rpe_lane_fifo``            | 6     | Beats written straight from the broadcast, two   |
+|                        |                              |       | write ports, one read port                       |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Column                 | ``rpe_column``               | 24    | Write stage of one beat, unpacker, SRAM FIFO     |
+|                        |                              |       | with bypass, two-entry head cache, batch-end     |
+|                        |                              |       | mark queue                                       |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Boundary merge         | ``rpe_merge``                | 6     | Pops every head at the smallest end row and      |
+|                        |                              |       | emits one segment per cycle                      |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Predicate              | ``rpe_predicate``,           | 6     | Range test per column, truth table lookup,       |
+|                        | ``rpe_lane_config``          |       | shadow registers loaded at batch boundaries      |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Compactor              | ``rpe_compactor``            | 6     | Merges segments into output runs and selection   |
+|                        |                              |       | ranges                                           |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Record FIFOs           | ``rpe_record_fifo``          | 12    | Output-run FIFO (256 x 64) and selection queue   |
+|                        |                              |       | (128 x 64) of each lane                          |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Lane egress            | ``rpe_lane_egress``          | 6     | One beat register per kind, credit request, one  |
+|                        |                              |       | hop of the collection bus                        |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Egress packer          | ``rpe_egress``               | 1     | Credit pool, two 64 x 256 staging banks, output  |
+|                        |                              |       | stage of three beats                             |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| BIST engine            | ``rpe_mbist_engine``         | 7     | March C- over the collars of one lane, or of the |
+|                        |                              |       | two staging banks                                |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Configuration ring     | ``rpe_ring``                 | 1     | 238 bytes on ``ring_clk``, update and capture    |
+|                        |                              |       | handshakes                                       |
++------------------------+------------------------------+-------+--------------------------------------------------+
+| Configuration control  | ``rpe_config_ctrl``          | 1     | Core side of the handshakes, snapshot, sticky    |
+|                        |                              |       | error bits, configured bit                       |
++------------------------+------------------------------+-------+--------------------------------------------------+
+
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper
+(``rpe_sram_256x64``, ``rpe_sram_128x64``, ``rpe_sram_64x256``,
+``rpe_clock_gate``, ``rpe_sync``, ``rpe_reset_sync``). Each SRAM wrapper
+holds the BIST collar and a sticky fail bit. A read presented in cycle t
+gives data in cycle t+1, about 220 ps after the edge at SS, so the read data
+reaches a flip-flop through little logic.
+
+3  Pipeline
+===========
+
+3.1  Ingress and the credit loop
+--------------------------------
+
+Each data pin is captured every cycle by a flip-flop placed under the pin,
+with no enable. The accept bit of each port is formed and registered at the
+east end. The captured beat is broadcast along the south strip and written
+into the addressed lane's input FIFO in the next cycle. The stages of the
+credit loop, for a beat accepted in cycle t, are listed below.
+
+=========  ==========================================================  ==================
+Cycle      Step                                                        Place
+=========  ==========================================================  ==================
+t          Transfer at the pins, credit counter takes the beat,        South edge,
+           ``tready`` loaded for t+1                                   east end
+t+1        Broadcast (about 550 ps), lane FIFO written at the end      South strip, lane
+t+2        Earliest pop of the FIFO head into a column write stage     Lane channel
+t+3        ``credit_return`` high, counted at the east end             Lane to east end
+           (about 690 ps with the ``tready`` update)
+t+4        ``tready`` shows the returned credit                        East end
+=========  ==========================================================  ==================
+
+A lane keeps up with one beat per cycle while its FIFO depth D is at least
+r + 2, where r is the number of cycles from the transfer to the cycle in
+which the credit is counted. In steady state r beats are outstanding, and
+``tready`` needs two credits left for the two ports. With r = 3 a depth of 5
+is enough. ``IN_FIFO_DEPTH`` is 6, so the loop still keeps up if the credit
+from lane 5 needs one more register (r = 4). The transfer-to-``tready``
+latency is r + 1, 4 or 5 cycles, within the data mover's skid depth of 5.
+
+``tready`` is loaded from the next value of every counter, which already
+counts the beats accepted and the credits returned in the current cycle, so
+no register is added to the loop. When both ports address one lane in one
+cycle, port 0's beat is written first.
+
+3.2  Lane
+---------
+
+A column's write stage holds one beat as five raw 48-bit runs. The unpacker
+takes one non-padding run per cycle, skipping padding at no cost, adds its
+length to the column total (33 bits) and pushes {value, end row} into the
+column storage. Column storage is one 256 x 64 SRAM used as a circular FIFO,
+with a two-entry head cache in flip-flops. A run bypasses the SRAM while the
+SRAM holds nothing and no read is in flight, and an SRAM read wins over a
+write. A run that passes through the SRAM costs one write and one read on a
+single port, which sets the envelope of one segment per cycle (Interface
+specification, section 6).
+
+Batch ends cannot ride in the SRAM words, because value and end row fill all
+64 bits. Each column therefore keeps a queue of four marks, each the
+column's entry sequence number (10 bits) after the last entry of a batch.
+A full mark queue holds the ``tlast`` beat in the write stage.
+
+The merge loop is one cycle. Its levels are estimated below against the 14
+to 18 levels that fit in 833 ps at SS.
+
+==============================================================  =========
+Step of the merge loop                                          Levels
+==============================================================  =========
+Six 32-bit compares of the four head end rows, in parallel      5
+Pop of column c: all heads valid and three compares             2
+Buffering of the four pop signals to 4 x 65 head bits           3
+Next head from the head cache                                   2
+Total, from head register to head register                      12
+==============================================================  =========
+
+The segment's end row is the head end row selected by the pops, and its
+start row is the previous end row plus one, computed from the registered
+segment. The merge emits only in a cycle where ``out_ready`` is high.
+``out_ready`` is registered in the lane from the room in the record FIFOs
+minus what the predicate and compactor stages can still emit. The predicate
+takes one or two stages. The compactor forms output runs and selection
+ranges, and at a batch-end token closes both and pushes a batch-end mark
+into both record FIFOs. Each record FIFO has a bypass, read priority, a
+small head in flip-flops and a mark queue of four.
+
+3.3  Egress
+-----------
+
+The stages of the egress path are listed below.
+
+=====  ===============================================================  ======================
+Step   Action                                                           Place
+=====  ===============================================================  ======================
+1      Lane egress starts a beat at its first record or mark and        Lane channel
+       sends ``credit_req``
+2      Request carried to the packer through registers                  South strip
+3      One grant per cycle, round-robin among lanes with requests       Egress region
+       pending (0 to 2 per lane)
+4      Grant carried back through registers                             South strip
+5      Beat closed with four records and the next item known, or at     Lane channel
+       a mark (``m_tlast``), then inserted into an empty bus slot
+6      One register hop per lane to the packer                          South strip
+7      Write into the staging banks, alternately, bus first             Egress region
+8      Read back into the three-beat output stage                       West end of the strip
+=====  ===============================================================  ======================
+
+The credit pool is the free staging space (128 beats) minus the outstanding
+grants. Each lane holds at most two requests or credits, one per beat
+register, so at most 12 grants are outstanding and the pool limits only
+when the staging banks hold more than 116 beats, that is, after ``m_tready``
+has been low. Credits go only to lanes with a started beat, so idle lanes
+hold none. The request is sent when the beat is started, so its round trip
+overlaps the cycles in which the beat fills. The number of transport
+registers on the request and grant paths follows from the wire lengths, and
+the egress run measures the rate.
+
+The bus cannot stall, so a staging write from the bus always wins over a
+staging read. The output mux select is a flip-flop at the west end, and
+``m_tready`` (east end) reaches only the select logic within one cycle.
+``m_tvalid`` is launched from a copy flip-flop at the east end. The egress
+delivers one beat per cycle while ``m_tready`` is high.
+
+4  Storage and size
+===================
+
+4.1  Flip-flops of a lane
+-------------------------
+
+The flip-flop count of one lane follows from its storage, as below.
+Counts marked "about" include small control registers not fixed yet.
+
+=============================  ==================================================  ============
+Unit                           Storage                                             Flip-flops
+=============================  ==================================================  ============
+Input FIFO                     6 entries x 243 bits (column, last, 240 data)       1,458
+Column write stages            4 x (5 x 48 run bits + 5 valid + last)              984
+Column head caches             4 x 2 x (64 + valid)                                520
+Column totals                  4 x 33                                              132
+Column pointers, sequences     4 x (8 + 8 + 9 + 10 + 10)                           180
+Column mark queues             4 x (4 x 10 + 5)                                    180
+Merge segment register         start, end, four values, valid, batch end           194
+Configuration shadows          4 x 64 bounds + 48 table bits                       304
+Predicate stages               start, end, results, per stage                      about 140
+Compactor                      open run, open range, two record outputs            about 200
+Record FIFOs                   2 x (two-entry head, pointers, four marks)          about 400
+Lane egress beat registers     2 x (256 data + 4 keep + last + count)              528
+Collection bus hop             one slot of 266 bits                                266
+BIST engine and fail bits      address, state, six fail bits                       about 30
+Reset, idle, credit, errors                                                        about 50
+Total                                                                              about 5,550
+=============================  ==================================================  ============
+
+The storage fixed above comes to about 5,550 flip-flops a lane, against the
+budget of about 4,000 flip-flops and 12,000 cells a lane. An input FIFO of
+five entries, the minimum of section 3.1, saves 243.
+
+4.2  Fixed part
+---------------
+
+The flip-flops outside the lanes are estimated below.
+
+=============================  ==================================================  ============
+Unit                           Storage                                             Flip-flops
+=============================  ==================================================  ============
+Pin capture and broadcast      2 x (240 data + 5 dest + last + accept)             494
+Credit counters, ready         6 x 3 + 3                                           21
+Egress output stage            3 x (256 + 4 + 1 + 4 + 1)                           798
+Staging beat tags              128 x 8 (record count, last, kind, lane)            1,024
+Egress control                 pointers, pool, pending counts, transport           about 100
+Egress BIST engine                                                                 about 20
+Configuration ring             238 x 8 + control                                   about 1,925
+Configuration control          80 snapshot + 19 sticky + control                   about 130
+Reset control, synchronizers                                                       about 20
+Total                                                                              about 4,530
+=============================  ==================================================  ============
+
+The staging banks hold only the 256 data bits of a beat, so the tags of each
+staged beat are kept in flip-flops.
+
+4.3  Size of the block
+----------------------
+
+The planned and measured sizes are compared below. Cell counts are taken per
+module at the first synthesis, and this table is then corrected to the
+measured count with no padding and no cut in function.
+
+========================================  ==================  ====================================
+Item                                      Planned             Measured
+========================================  ==================  ====================================
+fakeram_256x64                            30                  30, fixed by the structure
+fakeram7_128x64                           6                   6, fixed by the structure
+fakeram7_64x256                           2                   2, fixed by the structure
+Flip-flops, six lanes                     about 33,300        to be measured at first synthesis
+Flip-flops, fixed part                    about 4,530         to be measured at first synthesis
+Standard cells, whole block               under 100,000       to be measured at first synthesis
+Standard-cell area after the scan swap    about 21,000 um2    to be measured at first synthesis
+========================================  ==================  ====================================
+
+The block must synthesize to fewer than 100,000 cells, and sign-off fits
+110,000. The lane count stays at 6 while the synthesized count is under that
+limit. Should it be over after the storage has been worked, the lane count
+is set to the largest value that fits, the macro count follows, and the
+reason is entered here.
+
+The area estimate counts 37,800 flip-flops as SDFHx1 (0.3645 um2 against
+0.2916 um2 for DFFHQNx1), 13,800 um2, and about 62,000 other cells at an
+average of about 0.12 um2.
+
+5  Clocks, resets and modes
+===========================
+
+5.1  Clocks
+-----------
+
+The two clocks are listed below.
+
+============  ===========================================  ==============  ===========
+Clock         Period                                       Source          Domain
+============  ===========================================  ==============  ===========
+``clk``       833 ps in ``func`` and ``mbist``,            West edge       Core
+              10 ns in ``shift``
+``ring_clk``  10 ns in every mode, asynchronous to         West edge       Ring
+              ``clk`` except in ``shift``
+============  ===========================================  ==============  ===========
+
+Every crossing is a level through ``rpe_sync`` (two flip-flops), or data
+qualified by such a level: the ring bytes of the lane sections, held stable
+while the update request is high and one ring period after it, and the
+snapshot, held stable while the capture acknowledge is high.
+
+5.2  Resets
+-----------
+
+No flip-flop has an asynchronous reset. Every functional flip-flop has a
+synchronous reset or none. Both resets are synchronized for assertion and
+release by ``rpe_reset_sync``, whose instances (``u_rst_sync``) and those of
+``rpe_sync`` (``u_sync``) are kept out of the scan chains. The reset of each
+domain is passed on with its length unchanged. The minimum lengths are
+derived below.
+
+==============  ==============  =============================================================
+Reset           Minimum low     Derivation
+==============  ==============  =============================================================
+``rst_n``       8 ``clk``       Synchronizer 2 and one uncertain cycle, port close 1, unit and
+                cycles          lane reset 1, the lane's own reset register 1, and two edges
+                                of reset at the lane logic
+``ring_rst_n``  4 ``ring_clk``  Synchronizer 2, request clear with ``ring_busy`` set 1, ring
+                cycles          bytes cleared one edge later 1
+==============  ==============  =============================================================
+
+``rpe_reset_ctrl`` raises ``port_close`` in the first cycle after it sees the
+synchronized reset, which clears the ``s0_tready``, ``s1_tready`` and
+``m_tvalid`` flip-flops. It raises ``unit_rst`` (ingress, egress,
+configuration control) and ``lane_rst`` one cycle later, so the handshake
+outputs close before the logic behind them is reset. Each lane registers
+``lane_rst`` once more and returns ``lane_ready``. ``core_ready`` is all lanes
+ready and ``unit_rst`` low, registered, and the ports open on
+``core_ready``, the configured bit and ``mbist_mode`` low. Credit counters
+load ``IN_FIFO_DEPTH`` when their lane leaves reset. The configuration
+control answers ring requests only from 63 cycles after the core reset ends,
+so an acknowledge that the reset cleared has left the ring's synchronizer
+before the same request can be answered again.
+
+A clock gate's enable includes the local reset, and ``mbist_mode`` where BIST
+logic or an SRAM sits behind it, so a synchronous reset and MBIST always get
+clock edges. The test enable of every gate is ``scan_en``.
+
+5.3  Modes
+----------
+
+The three timing modes are listed below. ``scan_en`` and ``mbist_mode`` are
+set by case analysis in each.
+
+=======  ========  ============  ===========  ==============  ============================================================
+Mode     ``clk``   ``ring_clk``  ``scan_en``  ``mbist_mode``  Timed
+=======  ========  ============  ===========  ==============  ============================================================
+func     833 ps    10 ns         0            0               Functional paths, SRAMs through the collar's functional side
+mbist    833 ps    10 ns         0            1               BIST engines through the collars into every SRAM
+shift    10 ns     10 ns         1            0               Scan shift paths and lockup latches, clocks in phase
+=======  ========  ============  ===========  ==============  ============================================================
+
+No false or multicycle path is set on any SRAM path in any mode.
+
+6  Floorplan
+============
+
+6.1  Outline
+------------
+
+The outline is set by the lane pitch across and by the larger of the macro
+stack and the utilization target in height. The lane pitch is two macro
+widths, the halos on their pin sides, the channel and the gap between the
+backs of two stacks. Utilization is standard-cell area after the scan swap
+plus LEF macro area, over core area. The derivation is given below.
+
++--------------------------------+----------------------------------------------------+------------+
+| Quantity                       | Derivation                                         | Value      |
++================================+====================================================+============+
+| Macro area (LEF)               | 30 x 702.24 + 6 x 361.15 + 2 x 1,556.1 um2         | 26,346 um2 |
++--------------------------------+----------------------------------------------------+------------+
+| Lane pitch                     | 1.0 + 16.72 + 2.0 + 23.56 + 2.0 + 16.72 + 1.0 um   | 63.0 um    |
+|                                | (half back gap, macro, halo, channel rows, halo,   |            |
+|                                | macro, half back gap)                              |            |
++--------------------------------+----------------------------------------------------+------------+
+| Egress region                  | 1.0 + 33.25 + 2.0 + 14.75 + 1.0 um (edge gap,      | 52.0 um    |
+|                                | staging bank, halo, rows, the part of lane 0's     |            |
+|                                | halo west of its column)                           |            |
++--------------------------------+----------------------------------------------------+------------+
+| Core width                     | 52.0 + 6 x 63.0 um                                 | 430.0 um   |
++--------------------------------+----------------------------------------------------+------------+
+| Core height from the stacks    | 2.0 + 3 x 42.0 + 2 x 2.0 + 2.0 + 40.0 um (north    | 174.0 um   |
+|                                | margin, three macros, two gaps, halo, south strip) |            |
++--------------------------------+----------------------------------------------------+------------+
+| Core height at 62% with 21,000 | (21,000 + 26,346) / (0.62 x 430.0) um              | 177.6 um   |
+| um2 of cells                   |                                                    |            |
++--------------------------------+----------------------------------------------------+------------+
+
+The core height is the larger of 174.0 um and (A + 26,346 um2) /
+(0.62 x 430.0 um), where A is the standard-cell area after the scan swap,
+rounded up to whole rows (0.27 um). It is fixed at RTL freeze from the
+measured area. At the planned area the core is about 430 x 178 um, an aspect
+of about 2.4:1. The die is 2.16 um (eight rows) larger than the core on
+every side. The 2.0 um gap between the backs of two stacks lies inside both
+macros' halos, so no row is left in it.
+
+6.2  Macros
+-----------
+
+Macros hang from the north edge of the core with 2.0 um between macros of a
+stack and 2.0 um below the north edge. Pins of all three macro types lie on
+M4 along the west edge in R0, so MY turns them east. The placement is given
+below, with x from the west edge of the lane column (x_L = 52.0 + 63.0 L um)
+and y of the lower edge from the core's north edge at H.
+
+=====================================  ==============  ======  ================  ==============
+Macro                                  Type            Orient  x (um)            y (um)
+=====================================  ==============  ======  ================  ==============
+Column 0 storage of lane L             256 x 64        MY      x_L + 1.0         H - 44.0
+Column 1 storage of lane L             256 x 64        MY      x_L + 1.0         H - 88.0
+Column 2 storage of lane L             256 x 64        MY      x_L + 1.0         H - 132.0
+Column 3 storage of lane L             256 x 64        R0      x_L + 45.28       H - 44.0
+Output-run FIFO of lane L              256 x 64        R0      x_L + 45.28       H - 88.0
+Selection queue of lane L              128 x 64        R0      x_L + 45.28       H - 111.6
+Staging bank 0                         64 x 256        MY      1.0               H - 48.8
+Staging bank 1                         64 x 256        MY      1.0               H - 97.6
+=====================================  ==============  ======  ================  ==============
+
+Macros stay in R0 and MY, so their M4 pins keep their direction. Every macro
+has a halo of 2.0 um on each side, where rows are cut and no cell is placed.
+The pins of both stacks of a lane face its channel (x_L + 19.72 to
+x_L + 43.28 um, 23.56 um of rows), which holds the lane logic and the input
+FIFO. The egress logic stands in 14.75 um of rows east of the staging banks,
+more than the 14 um under which a row beside a macro gets no tap cell.
+Positions are snapped to the row and site grid (0.27 um by 0.054 um) by the
+floorplan script, which finds the macros by their instance paths.
+
+6.3  South strip and routing
+----------------------------
+
+The south strip is 40 um high across the whole core. It holds the pin
+capture registers, the broadcast repeaters, the credit logic and
+``tready`` flip-flops at the east end, the collection bus hop registers of
+each lane under its column, and the egress output stage along the egress
+pins at the west end. The broadcast (about 500 wires) runs on M4 and M6 in
+the strip. The collection bus (about 270 wires) runs west on M6 over the
+macro stacks, which block only M1 to M4. Signals use M1 to M7.
+
+6.4  Pins
+---------
+
+The pins are placed by edge as below.
+
+======  =====  =======================================================================================
+Edge    Layer  Pins, in order
+======  =====  =======================================================================================
+South   M5     West to east from x = 2.0 um at 0.48 um pitch: ``m_tdata[0]`` to ``m_tdata[255]``,
+               ``m_tkeep[0]`` to ``m_tkeep[31]``, ``m_tdest[0]`` to ``m_tdest[3]``, ``m_tlast``,
+               then ``s0_tdata[0]``, ``s1_tdata[0]``, ``s0_tdata[1]``, ... ``s1_tdata[255]``,
+               ``s0_tdest[0]``, ``s1_tdest[0]``, ... ``s1_tdest[4]``, ``s0_tlast``, ``s1_tlast``
+South   M5     At 0.48 um pitch ending 2.0 um from the east end: ``m_tvalid``, ``m_tready``, ``s0_tvalid``, ``s0_tready``,
+               ``s1_tvalid``, ``s1_tready``
+West    M4     South to north from y = 4.0 um at 0.96 um pitch: ``clk``, ``rst_n``, ``ring_clk``,
+               ``ring_rst_n``, ``ring_op``, ``ring_in``, ``ring_out``, ``ring_busy``, ``scan_en``,
+               ``mbist_mode``, ``mbist_done``, ``mbist_fail``, ``scan_in``, ``scan_out``
+North          none
+East           none
+======  =====  =======================================================================================
+
+The 823 south pins span about 395 um. The 59 west pins end below the staging
+banks.
+
+7  Power grid
+=============
+
+The grid uses the rails and straps below. M7 straps are the block's supply
+pins, and M8 and M9 are left to the tile grid.
+
+=====  ===========  ===========  ================  ===========================================
+Layer  Width (um)   Pitch (um)   Direction         Use
+=====  ===========  ===========  ================  ===========================================
+M1     0.018        0.54         Follows the rows  Cell rails
+M2     0.018        0.54         Follows the rows  Cell rails
+M5     0.12         2.16         Vertical          Over core and macros, to the macros' M4 pins
+M6     0.288        4.32         Horizontal        Over core and macros
+M7     0.544        10.0         Vertical          Supply pins, full height
+=====  ===========  ===========  ================  ===========================================
+
+Pitches are per net, with VDD and VSS offset by half a pitch. 0.544 um is the
+widest M7 wire in the PDK's width table. The tile's M8 straps are assumed
+every 40 um per net. The IR analysis places its VDD sources on every VDD M7
+strap at y = 20 + 40k um and its VSS sources on every VSS M7 strap at
+y = 40k um, so no strap end is more than 20 um from a source. The 3% limit,
+21 mV at 0.7 V, is the block's own drop from these feed points. The tile's
+own drop is the tile's share.
+
+The drop of a strap of width w and sheet resistance Rs, fed at both ends a
+length L apart and loaded by a band of width p at current density J, is
+J p Rs L^2 / (8 w). J is 4.3 uA/um2 for planning, above the 3.9 uA/um2 that
+the macro powers of the requirements give over the macro area. It is
+replaced by the power from the workload run's activity. The drop per rail is
+derived below, with sheet resistances from the PDK's layer RC values.
+
+========================================  ============  =======  =======  =======  =========
+Part                                      Rs (ohm/sq)   p (um)   L (um)   w (um)   Drop (mV)
+========================================  ============  =======  =======  =======  =========
+M7 strap                                  0.401         10.0     40.0     0.544    6.3
+M6 strap                                  0.380         4.32     10.0     0.288    0.3
+M5 strap                                  0.463         2.16     4.32     0.12     0.1
+M2 rail                                   0.832         0.54     2.16     0.018    0.1
+Vias M2-M5, M5-M6, M6-M7, one cut each                                             2.2
+Total at average density                                                           9.0
+========================================  ============  =======  =======  =======  =========
+
+At the average density the drop is 9.0 mV of 21 mV, so a region at twice the
+average density, such as a dense part of the south strip, stays within the
+limit.
+
+8  Clock structure
+==================
+
+The ``clk`` pin is at the south end of the west edge. The root is carried by
+a matched wire to the middle of the south strip (x = 215 um), where the trunk
+splits east and west with equal wire lengths and the same cells on each
+branch. Each lane column gets its own subtree from the branch under it, and
+the egress region hangs from the west branch's end. The port registers (pin
+capture under the ingress pins, output stage at the west end, handshake
+flip-flops at the east end) all sit in the strip close to the trunk.
+
+A trunk fed from the west end and balanced at SS drifts by about 72 ps
+between the west and east port registers at FF, because repeated wire and
+buffer stages scale differently between the corners. The split at the middle
+keeps both ends alike, and the port registers must stay within 30 ps of the
+mean clock arrival at every corner.
+
+SRAM clock pins are taken off the tree builder's macro tree and hung on the
+register tree. A lead of 50 ps at SS shrinks to about 27 ps at FF, and SRAM
+input hold needs about 63 ps with derate and uncertainty, so any lead is
+chosen from the FF hold and SS setup reports of the first clock-tree run,
+and hold repair pads the rest. Clock gates (ICGx1) are cells of the register
+tree. The ``ring_clk`` tree is small, starts at the west edge and follows
+the ring through the lanes. ``scan_en`` gets its own buffer tree.
+
+9  Timing budgets
+=================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 25 ps
+setup uncertainty and 8 ps hold uncertainty, in every mode. SLVT cells are at
+most 28% of all cells. The port budgets are listed below. Inputs are driven
+by BUFx4 and outputs load 5 fF.
+
++--------------------------+--------+----------------------------+--------------------------------+
+| Ports                    | Modes  | External budget            | Left inside the block          |
++==========================+========+============================+================================+
+| ``s0_*``, ``s1_*``,      | all    | input delay 333 ps (40%)   | 475 ps less setup and derate   |
+| ``m_tready`` in          |        |                            |                                |
++--------------------------+--------+----------------------------+--------------------------------+
+| ``m_*``, ``s0_tready``,  | all    | output delay 375 ps (45%)  | 433 ps for clock insertion,    |
+| ``s1_tready`` out        |        |                            | clock to Q and wire            |
++--------------------------+--------+----------------------------+--------------------------------+
+| ``ring_*``,              | all    | 5 ns of 10 ns              | 5 ns less uncertainty          |
+| ``ring_busy`` included   |        |                            |                                |
++--------------------------+--------+----------------------------+--------------------------------+
+| ``scan_in``,             | shift  | 50% of 10 ns               | 5 ns less uncertainty          |
+| ``scan_out``             |        |                            |                                |
++--------------------------+--------+----------------------------+--------------------------------+
+| Every other timed port   | all    | 40% in, 45% out            | as for the data ports          |
++--------------------------+--------+----------------------------+--------------------------------+
+
+The paths to watch are listed below with their estimates before placement.
+
++------------------------------------+----------------------------------------------------------+
+| Path                               | Plan                                                     |
++====================================+==========================================================+
+| Merge loop                         | One cycle, about 12 levels (section 3.2)                 |
++------------------------------------+----------------------------------------------------------+
+| Broadcast from the pin capture to  | About 550 ps, repeated on M4 and M6                      |
+| the farthest lane FIFO             |                                                          |
++------------------------------------+----------------------------------------------------------+
+| Credit return from lane 5 to the   | About 690 ps, one register may be added (section 3.1)    |
+| ``tready`` flip-flops              |                                                          |
++------------------------------------+----------------------------------------------------------+
+| ``m_tready`` from the east pin to  | About 400 um, on M6 or M7 with low-Vt repeaters          |
+| the west select                    |                                                          |
++------------------------------------+----------------------------------------------------------+
+| ``m_tvalid`` to the east pin       | Launched from a copy flip-flop at the east end           |
++------------------------------------+----------------------------------------------------------+
+| SRAM reads through the collars     | About 220 ps clock to Q at SS, little logic before a     |
+|                                    | flip-flop                                                |
++------------------------------------+----------------------------------------------------------+
+
+10  MBIST and scan
+==================
+
+10.1  MBIST
+-----------
+
+Each lane has one engine with an 8-bit address that drives the six collars
+of the lane in parallel, and the egress packer has one with a 6-bit address
+for both staging banks. The engines run March C- with a solid background,
+one operation per cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0). That is 10N operations, 2,560 cycles for the 256-deep
+macros, which set the length of the run against the limit of 20,000 cycles.
+The 128-deep selection queue follows its lane's sequence, and its wrapper
+masks the chip enable and the compare at addresses 128 and above, because
+address 128 would alias location 0 and fail a good macro. Each collar keeps
+a sticky fail bit. ``mbist_done`` is all engines done and ``mbist_fail`` the
+OR of the 38 fail bits, both registered. The fail bits are read through a
+ring capture while ``mbist_mode`` is still high, before the core reset that
+ends the test clears them.
+
+10.2  Scan
+----------
+
+Every flip-flop except the synchronizers is replaced by SDFHx1 after the
+floorplan and stitched by location into 16 chains after global placement,
+from ``scan_in[k]`` to ``scan_out[k]``. Chains are balanced within 5%, about
+2,360 flip-flops each at the planned count. They are grouped by clock domain
+first. The ring's flip-flops (about 1,925) fill most of one chain, which is
+topped up with ``clk`` flip-flops, so no chain crosses between the domains
+more than once. Each crossing passes through a DLLx1 lockup latch. In
+``shift`` both clocks are driven in phase at 10 ns and declared synchronous,
+so the lockup paths are timed. No chain ends on a synchronizer's first
+stage, and each chain ends on a flip-flop with a reset, so ``scan_out`` is
+known after reset. The data ports toggle during shift, and the data mover ignores them.
+
+11  Verification
+================
+
+The reference model (``model/``) and this specification come before the
+RTL. The self-checking testbench is written from the Interface specification
+by someone other than the RTL's author. It runs in Verilator and in the
+simulator, compares every egress record with the model stream by stream,
+checks the delivery rules at the ports, and fails a run when a lane with
+queued input emits no segment for 1,000 cycles. Its runs are listed below.
+
+==================  ==========================================================================================
+Run                 What it covers
+==================  ==========================================================================================
+``workload``        Sustained traffic inside the envelope: ingress over all 24 columns, a merge phase at one
+                    segment per lane per cycle, an egress phase with four producing lanes. Prints
+                    ``FIGURE segments_per_lane_cycle``, ``FIGURE ingress_runs_per_cycle`` and
+                    ``FIGURE egress_runs_per_cycle`` over stated steady windows, and gives the activity for
+                    power.
+``mbist``           March C- on fault-free models, all 38 fail bits clear, fail bits read by a capture with
+                    ``mbist_mode`` high. Prints ``FIGURE mbist_cycles``.
+``mbist_fault``     A stuck-at bit at address 127 of one selection queue, and one in a column SRAM, each setting
+                    only its own fail bit and ``mbist_fail``.
+``random``          Seeds 1 and 2. Random legal traffic with random back-pressure on both sides, heavy skew
+                    between columns in row order, one port paused for 500 cycles, bad-lane beats.
+``resets``          Each reset alone and both together in mid-traffic at their minimum lengths, from a random
+                    start state, a core reset at each cycle of an update and of a capture, a ring reset at
+                    each ring cycle of both, an access in the first cycle after each reset, port close at a
+                    clock edge with no transfer into logic in reset, credits restored after drain.
+``ring``            Shift, update and capture, operations while busy, the first operation after a ring reset,
+                    an update issued during a core reset, updates during continuous staggered traffic on all
+                    lanes checked against both configurations, a ring reset during an update, two errors with
+                    a capture between them and an error in the capture's cycle.
+``errors``          Bad lane, mismatch (including a column with no rows), overflow across 2^32 - 1, and a broken
+                    row order that raises the order error, each read back through the ring.
+``batches``         Back-to-back batches with backlog, a first run longer than the previous batch, ``tlast``
+                    beats with 0 to 4 runs, zero-row batches, a batch whose last record fills a beat, short
+                    batches of one beat per column, a column that changes port between batches in adjacent
+                    cycles.
+``hot_column``      A column taking part in every segment, outside the envelope. Prints its rate.
+``egress``          Three lanes producing both kinds, all lanes backlogged with one kind, lane 5 alone with
+                    the other lanes idle, 300 segments of filter 1 with alternating branch, a staging bank
+                    conflict right after an ``m_tready`` stall.
+``credit``          One-run beats to lane 5 at one per cycle over its four columns, ``tready`` high in every
+                    cycle, transfer-to-``tready`` latency no more than 5, both ports to one lane in one cycle.
+==================  ==========================================================================================
+
+The project's own scripts, run by ``make signoff``, add a scan shift
+simulation through every chain, a four-state simulation from an unknown
+state with every clock-gate enable low in which no control output is unknown
+after reset, flat timing, and the checks of section 12 that the sign-off
+command does not make.
+
+12  Sign-off
+============
+
+The level is ``rpe``. Its configuration includes the locked limits, with
+clocks ``clk`` and ``ring_clk`` and modes ``func``, ``shift`` and ``mbist``,
+``func`` first. The make targets are listed below.
+
+=========================  ====================================================================================
+Target                     Result
+=========================  ====================================================================================
+``make synth``             Synthesized netlist, per-module flip-flop and cell counts
+``make floorplan``         Outline, macros by query with their halos, pins, power grid, scan swap
+``make place``             Placement, scan stitching, utilization with LEF macro areas and SDFHx1 area
+``make check-floorplan``   Utilization, keep-outs, pin sides, macro orientation, chains and routing layers
+                           held to this specification
+``make signoff``           Every level from a clean checkout to GDS, the sign-off command and the project's
+                           scripts (utilization, SLVT share, chain balance and shift simulation, port-register
+                           skew and insertion delay at SS and FF, clock slew where the constraints limit it,
+                           four-state reset check)
+=========================  ====================================================================================
+
+Continuous integration runs the design and bench checks and the flow at
+full size through detailed routing, followed by an equivalence check of the
+last netlist against the RTL. The design is signed off when one
+``make signoff`` run passes at every level and the project's scripts pass.
+Until then each miss is listed with its figure.
