@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# settings.tcl: layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and run
+# ----------------------------------------------------------------------------
+
+set design_top          rpe_top
+set thread_count        8
+set results_dir         $::env(RESULTS_DIR)
+set reports_dir         $::env(REPORTS_DIR)
+set netlist_file        $::env(NETLIST)
+set sdc_func            $::env(SDC_FUNC)
+set sdc_mbist           $::env(SDC_MBIST)
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+set platform_dir        $::env(PLATFORM_DIR)
+set tech_lef            $::env(TECH_LEF)
+set cell_lefs           $::env(SC_LEFS)
+set macro_lefs          $::env(MACRO_LEFS)
+set slow_libs           $::env(LIB_SLOW)
+set fast_libs           $::env(LIB_FAST)
+set macro_masters       {fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+set site_name           asap7sc7p5t
+set tracks_file         $platform_dir/openRoad/make_tracks.tcl
+set wire_rc_file        $platform_dir/setRC.tcl
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells after the scan swap plus the macros' LEF areas.
+set core_utilization    0.62
+set aspect_ratio        2.5
+set core_margin         2.16
+set placement_grid      2.16
+set macro_halo          2.16
+set south_strip         40.0
+set egress_width        48.0
+set min_channel         20.0
+set lanes               6
+# The scan flip-flop keeps the threshold voltage of the flip-flop it replaces.
+set scan_cell           SDFHx1_ASAP7_75t
+# Synchronizers stay out of the chains. The ring's reset synchronizer is
+# named u_ring_rst_sync, so the pattern takes any rst_sync.
+set sync_pattern        {u_sync|rst_sync}
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set south_pin_layer     M5
+set west_pin_layer      M4
+set pin_width           0.024
+set pin_depth           0.288
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap            {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m6_strap            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap            {width 0.544 spacing 2.176 pitch 5.44 offset 1.36}
+set m6_m7_cut_pitch     {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set scan_chains         16
+set scan_balance        0.05
+set lockup_master       DLLx1_ASAP7_75t_R
+set scan_buffer         BUFx4_ASAP7_75t_R
+set scan_leaf_fanout    24
+set scan_tree_fanout    12
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set max_routing_layer   M7
+set min_signal_layer    M2
+set min_clock_layer     M4
+set layer_adjustment    0.25
