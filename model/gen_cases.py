@@ -308,7 +308,7 @@ def case_workload():
     # Phase B: every segment pops one column, all values in range
     phase_b = {}
     for lane in range(LANES):
-        script = staggered_script(2400, rng, flip=False, longest=1)
+        script = staggered_script(6000, rng, flip=False, longest=1)
         columns = script_columns(configs[lane], script, rng)
         phase_b[lane] = [make_batch(lane, columns, lane_ports(lane))]
     beats += start_phase(schedule(phase_b))
@@ -316,7 +316,7 @@ def case_workload():
     # Phase C: filter alternates every segment on every lane
     phase_c = {}
     for lane in range(LANES):
-        script = staggered_script(500, rng, longest=4)
+        script = staggered_script(800, rng, longest=4)
         columns = script_columns(configs[lane], script, rng)
         phase_c[lane] = [make_batch(lane, columns, lane_ports(lane))]
     beats += start_phase(schedule(phase_c))
