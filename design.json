@@ -61,7 +61,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 12,
   "plusargs": [
    "+test=workload",
    "+test=mbist",
@@ -75,7 +75,8 @@
    "+test=hot_column",
    "+test=egress",
    "+test=credit"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/rpe_model.py",

@@ -29,14 +29,19 @@ module rpe_sram_128x64 (
   logic [6:0]    macro_addr;
   logic [63:0]   macro_wd;
   logic          mismatch;
+  logic          cmp_q;
+  logic          ebit_q;
   logic          bist_in_range;
   logic          bist_in_range_q;
 
   // Engine addresses at or above the depth would alias low words
   assign bist_in_range = ~bist_addr[7];
 
+  // Compare one cycle after the read
   always_ff @(posedge clk) begin
     bist_in_range_q <= bist_in_range;
+    cmp_q           <= bist_cmp;
+    ebit_q          <= bist_ebit;
   end
 
   // Collar
@@ -45,7 +50,7 @@ module rpe_sram_128x64 (
   assign macro_addr = mbist_mode ? bist_addr[6:0] : addr_in;
   assign macro_wd   = mbist_mode ? {64{bist_wbit}} : wd_in;
 
-  assign mismatch = bist_cmp & bist_in_range_q & (rd_out != {64{bist_ebit}});
+  assign mismatch = cmp_q & bist_in_range_q & (rd_out != {64{ebit_q}});
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -29,6 +29,8 @@ module rpe_sram_256x64 (
   logic [7:0]    macro_addr;
   logic [63:0]   macro_wd;
   logic          mismatch;
+  logic          cmp_q;
+  logic          ebit_q;
 
   // Collar
   assign macro_ce   = mbist_mode ? bist_ce : ce_in;
@@ -36,7 +38,13 @@ module rpe_sram_256x64 (
   assign macro_addr = mbist_mode ? bist_addr : addr_in;
   assign macro_wd   = mbist_mode ? {64{bist_wbit}} : wd_in;
 
-  assign mismatch = bist_cmp & (rd_out != {64{bist_ebit}});
+  // Compare one cycle after the read
+  always_ff @(posedge clk) begin
+    cmp_q  <= bist_cmp;
+    ebit_q <= bist_ebit;
+  end
+
+  assign mismatch = cmp_q & (rd_out != {64{ebit_q}});
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,0 +1,349 @@
+// ----------------------------------------------------------------------------
+// rpe_egress.sv: egress credits, staging banks and output stage
+// ----------------------------------------------------------------------------
+
+module rpe_egress
+  import rpe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   port_close,
+  input  logic                   core_ready,
+  input  logic                   mbist_mode,
+
+  // Collection bus and credits
+  input  slot_t                  bus_in,
+  input  logic [LANES-1:0]       credit_req,
+  output logic [LANES-1:0]       credit_grant,
+
+  // Egress port
+  output logic [EGRESS_W-1:0]    m_tdata,
+  output logic [RECORDS*8-1:0]   m_tkeep,
+  output logic [3:0]             m_tdest,
+  output logic                   m_tlast,
+  output logic                   m_tvalid,
+  input  logic                   m_tready,
+
+  // MBIST
+  output logic                   mbist_done,
+  output logic [STAGE_BANKS-1:0] mbist_fail
+);
+
+  // Staging beats in use, half in each bank. The beat tags do not fit the
+  // 256-bit word and are held in flip-flops, which sets this depth.
+  localparam int STAGE_USED = 64;
+  localparam int PTR_W      = $clog2(STAGE_USED);
+  localparam int COUNT_W    = $clog2(STAGE_USED + 1);
+  localparam int STAGE_ADDR = $clog2(STAGE_DEPTH);
+  localparam int OUT_REGS   = 3;
+  localparam int LANE_W     = $clog2(LANES);
+
+  typedef struct packed {
+    logic               kind;
+    logic [2:0]         lane;
+    logic               last;
+    logic [RECORDS-1:0] keep;
+  } tag_t;
+
+  // Credits
+  logic [LANES-1:0][1:0]         pending;
+  logic [LANES-1:0]              asking;
+  logic [LANES-1:0]              ahead;
+  logic [LANES-1:0]              grant;
+  logic [LANE_W-1:0]             last_grant;
+  logic [COUNT_W-1:0]            credits;
+  logic                          grant_enable;
+
+  // Staging
+  logic                          write;
+  logic                          read;
+  logic [PTR_W-1:0]              write_ptr;
+  logic [PTR_W-1:0]              read_ptr;
+  logic [COUNT_W-1:0]            staged;
+  tag_t                          tag_mem [STAGE_USED];
+  logic [STAGE_BANKS-1:0]        bank_ce;
+  logic [STAGE_BANKS-1:0]        bank_we;
+  logic [STAGE_BANKS-1:0][STAGE_ADDR-1:0]   bank_addr;
+  logic [STAGE_BANKS-1:0][EGRESS_W-1:0]     bank_rd;
+
+  // Output stage
+  logic                          fetch;
+  logic                          fetch_bank;
+  tag_t                          fetch_tag;
+  logic [EGRESS_W-1:0]           fetch_data;
+  logic [1:0]                    reserved;
+  logic [1:0]                    landed;
+  logic [1:0]                    shown;
+  logic [1:0]                    land_sel;
+  logic [1:0]                    out_sel;
+  logic                          out_room;
+  logic                          close;
+  logic                          head_next;
+  logic                          head_after_pop;
+  logic                          valid_west;
+  logic                          pop;
+  logic                          pop_q;
+  logic [EGRESS_W-1:0]           out_data [OUT_REGS];
+  tag_t [OUT_REGS-1:0]           out_tag;
+  tag_t                          head_tag;
+
+  // MBIST
+  logic                          bist_ce;
+  logic                          bist_we;
+  logic [STAGE_ADDR-1:0]         bist_addr;
+  logic                          bist_wbit;
+  logic                          bist_cmp;
+  logic                          bist_ebit;
+
+  // ==========================================================================
+  // Credit requests and grants
+  // ==========================================================================
+
+  // A lane asks for a credit when it starts a beat and holds at most two
+  // requests. Only lanes that ask are granted, so idle lanes hold nothing.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending[lane] <= '0;
+      end else begin
+        pending[lane] <= pending[lane] + 2'(credit_req[lane]) - 2'(grant[lane]);
+      end
+    end
+
+    assign asking[lane] = pending[lane] != '0;
+    assign ahead[lane]  = asking[lane] && (lane > int'(last_grant));
+  end
+
+  assign grant_enable = core_ready && !mbist_mode && (credits != '0);
+
+  // Round robin from the lane after the last grant
+  always_comb begin
+    grant = '0;
+    if (grant_enable) begin
+      if (ahead != '0) begin
+        grant = ahead & (~ahead + 1'b1);
+      end else begin
+        grant = asking & (~asking + 1'b1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_grant   <= LANE_W'(LANES - 1);
+      credit_grant <= '0;
+    end else begin
+      credit_grant <= grant;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[lane]) begin
+          last_grant <= LANE_W'(lane);
+        end
+      end
+    end
+  end
+
+  // Pool: staging space less the grants whose beats have not arrived. A
+  // staging slot is returned when its beat is read out.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= COUNT_W'(STAGE_USED);
+    end else begin
+      credits <= credits - COUNT_W'(grant != '0) + COUNT_W'(read);
+    end
+  end
+
+  // ==========================================================================
+  // Staging banks
+  // ==========================================================================
+
+  // The bus cannot stall, so its write always wins. Beats alternate between
+  // the banks, and a read waits only when it falls on the bank being written.
+  assign write    = bus_in.valid;
+  assign out_room = (reserved != 2'(OUT_REGS)) || pop_q;
+  assign read     = (staged != '0) && out_room && !(write && (write_ptr[0] == read_ptr[0]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      staged    <= '0;
+    end else begin
+      if (write) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (read) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      staged <= staged + COUNT_W'(write) - COUNT_W'(read);
+    end
+  end
+
+  // Tags
+  always_ff @(posedge clk) begin
+    if (write) begin
+      tag_mem[write_ptr] <= '{kind: bus_in.kind, lane: bus_in.lane, last: bus_in.last, keep: bus_in.keep};
+    end
+  end
+
+  for (genvar bank = 0; bank < STAGE_BANKS; bank++) begin : u_stage_gen
+    assign bank_we[bank]   = write && (write_ptr[0] == 1'(bank));
+    assign bank_ce[bank]   = bank_we[bank] || (read && (read_ptr[0] == 1'(bank)));
+    assign bank_addr[bank] = bank_we[bank] ? STAGE_ADDR'(write_ptr[PTR_W-1:1])
+                                           : STAGE_ADDR'(read_ptr[PTR_W-1:1]);
+
+    rpe_sram_64x256 u_sram (
+      .clk        (clk),
+      .rst        (rst),
+      .mbist_mode (mbist_mode),
+      .ce_in      (bank_ce[bank]),
+      .we_in      (bank_we[bank]),
+      .addr_in    (bank_addr[bank]),
+      .wd_in      (bus_in.data),
+      .rd_out     (bank_rd[bank]),
+      .bist_ce    (bist_ce),
+      .bist_we    (bist_we),
+      .bist_addr  (bist_addr),
+      .bist_wbit  (bist_wbit),
+      .bist_cmp   (bist_cmp),
+      .bist_ebit  (bist_ebit),
+      .fail       (mbist_fail[bank])
+    );
+  end
+
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+
+  // Read data arrives in the cycle after the read and is loaded straight
+  // into an output register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch <= 1'b0;
+    end else begin
+      fetch <= read;
+    end
+    fetch_bank <= read_ptr[0];
+    fetch_tag  <= tag_mem[read_ptr];
+  end
+
+  assign fetch_data = fetch_bank ? bank_rd[1] : bank_rd[0];
+
+  // Pops are counted one cycle late, through pop_q, so that m_tready reaches
+  // only the select and valid flops. reserved covers reads in flight.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+      landed   <= '0;
+      land_sel <= '0;
+    end else begin
+      reserved <= reserved + 2'(read) - 2'(pop_q);
+      landed   <= landed + 2'(fetch) - 2'(pop_q);
+      if (fetch) begin
+        land_sel <= (land_sel == 2'(OUT_REGS - 1)) ? '0 : land_sel + 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < OUT_REGS; entry++) begin : g_out
+    logic                load;
+    logic                data_clk;
+    logic [EGRESS_W-1:0] data;
+
+    assign load = fetch && (land_sel == 2'(entry));
+
+    rpe_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= fetch_data;
+    end
+
+    assign out_data[entry] = data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_tag[entry] <= '0;
+      end else if (load) begin
+        out_tag[entry] <= fetch_tag;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Select and valid
+  // ==========================================================================
+
+  // shown is the number of beats in the output registers this cycle. The
+  // head flags are formed at the west end and travel east to the m_tvalid
+  // flop, where the late m_tready picks between them.
+  assign shown          = landed - 2'(pop_q);
+  assign head_next      = (shown != '0) || fetch;
+  assign head_after_pop = (shown > 2'd1) || ((shown == 2'd1) && fetch);
+  assign close          = rst || port_close || mbist_mode;
+
+  assign pop = m_tready && valid_west;
+
+  // West copy for the select
+  always_ff @(posedge clk) begin
+    if (close) begin
+      valid_west <= 1'b0;
+    end else begin
+      valid_west <= pop ? head_after_pop : head_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_sel <= '0;
+      pop_q   <= 1'b0;
+    end else begin
+      pop_q <= pop;
+      if (pop) begin
+        out_sel <= (out_sel == 2'(OUT_REGS - 1)) ? '0 : out_sel + 1'b1;
+      end
+    end
+  end
+
+  // East copy drives the pin
+  always_ff @(posedge clk) begin
+    if (close) begin
+      m_tvalid <= 1'b0;
+    end else begin
+      m_tvalid <= (m_tready && m_tvalid) ? head_after_pop : head_next;
+    end
+  end
+
+  assign head_tag = out_tag[out_sel];
+  assign m_tdata  = out_data[out_sel];
+  assign m_tdest  = {head_tag.kind, head_tag.lane};
+  assign m_tlast  = head_tag.last;
+
+  for (genvar record = 0; record < RECORDS; record++) begin : g_keep
+    assign m_tkeep[8*record +: 8] = {8{head_tag.keep[record]}};
+  end
+
+  // ==========================================================================
+  // MBIST of the staging banks
+  // ==========================================================================
+
+  rpe_mbist_engine #(
+    .ADDR_W (STAGE_ADDR)
+  ) u_mbist (
+    .clk        (clk),
+    .rst        (rst),
+    .mbist_mode (mbist_mode),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wbit  (bist_wbit),
+    .bist_cmp   (bist_cmp),
+    .bist_ebit  (bist_ebit),
+    .done       (mbist_done)
+  );
+
+endmodule

@@ -1,0 +1,252 @@
+// ----------------------------------------------------------------------------
+// rpe_record_fifo.sv: record FIFO control with flop head and marks
+// ----------------------------------------------------------------------------
+
+module rpe_record_fifo
+  import rpe_pkg::*;
+#(
+  parameter int DEPTH  = 256,
+  parameter int ADDR_W = 8,
+  parameter int WIDTH  = 64
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  // From the compactor
+  input  logic                push,
+  input  logic [WIDTH-1:0]    push_data,
+  input  logic                mark_push,
+
+  // Head towards the lane egress
+  output logic                head_valid,
+  output logic [WIDTH-1:0]    head_data,
+  output logic                at_mark,
+  input  logic                pop,
+  input  logic                mark_pop,
+
+  // Room for the items that the pipeline can still deliver
+  input  logic [2:0]          need_records,
+  input  logic [2:0]          need_marks,
+  output logic                room,
+  output logic                empty,
+
+  // SRAM functional port
+  output logic                sram_ce,
+  output logic                sram_we,
+  output logic [ADDR_W-1:0]   sram_addr,
+  output logic [WIDTH-1:0]    sram_wd,
+  input  logic [WIDTH-1:0]    sram_rd
+);
+
+  // Sequence numbers count records modulo 2^SEQUENCE_W. A FIFO holds at most
+  // DEPTH + 2 records, so a mark compares with the read sequence exactly.
+  localparam int COUNT_W    = ADDR_W + 1;
+  localparam int SEQUENCE_W = ADDR_W + 1;
+  localparam int MARK_W     = $clog2(MARK_DEPTH);
+
+  // SRAM FIFO
+  logic [ADDR_W-1:0]     write_addr;
+  logic [ADDR_W-1:0]     read_addr;
+  logic [COUNT_W-1:0]    count;
+  logic [COUNT_W-1:0]    count_next;
+  logic                  sram_empty;
+  logic                  bypass;
+  logic                  write;
+  logic                  read;
+  logic                  read_room;
+  logic                  in_flight;
+
+  // Flop head
+  logic                  head0_valid;
+  logic                  head1_valid;
+  logic [WIDTH-1:0]      head1_data;
+  logic                  incoming;
+  logic [WIDTH-1:0]      incoming_data;
+  logic                  head0_load;
+  logic                  head1_load;
+  logic                  head0_shift;
+  logic [1:0]            head_count;
+  logic [1:0]            head_count_next;
+  logic                  head0_clk;
+  logic                  head1_clk;
+
+  // Marks
+  logic [SEQUENCE_W-1:0] write_seq;
+  logic [SEQUENCE_W-1:0] read_seq;
+  logic [SEQUENCE_W-1:0] push_seq;
+  logic [SEQUENCE_W-1:0] pop_seq;
+  logic [SEQUENCE_W-1:0] mark_seq [MARK_DEPTH];
+  logic [MARK_W-1:0]     mark_write;
+  logic [MARK_W-1:0]     mark_read;
+  logic [MARK_W:0]       mark_count;
+  logic                  at_mark_next;
+
+  // ==========================================================================
+  // SRAM port
+  // ==========================================================================
+
+  // A push cannot wait, because the compactor has no stall, so it takes the
+  // port in its own cycle. Reads use every cycle without a push to the SRAM.
+  assign bypass = push && sram_empty && !in_flight && (!head1_valid || pop);
+  assign write  = push && !bypass;
+
+  // Read data lands in the head one cycle later
+  always_comb begin
+    if (in_flight) begin
+      read_room = !head0_valid || (pop && !head1_valid);
+    end else begin
+      read_room = !head1_valid || pop;
+    end
+  end
+
+  assign read = !write && !sram_empty && read_room;
+
+  assign sram_ce   = write || read;
+  assign sram_we   = write;
+  assign sram_addr = write ? write_addr : read_addr;
+  assign sram_wd   = push_data;
+
+  // sram_empty is kept in a flip-flop beside the count, because it leads
+  // the bypass and read decisions in front of the SRAM inputs.
+  always_comb begin
+    count_next = count;
+    if (write && !read) begin
+      count_next = count + 1'b1;
+    end else if (read && !write) begin
+      count_next = count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_addr <= '0;
+      read_addr  <= '0;
+      count      <= '0;
+      sram_empty <= 1'b1;
+      in_flight  <= 1'b0;
+    end else begin
+      in_flight <= read;
+      if (write) begin
+        write_addr <= write_addr + 1'b1;
+      end
+      if (read) begin
+        read_addr <= read_addr + 1'b1;
+      end
+      count      <= count_next;
+      sram_empty <= (count_next == '0);
+    end
+  end
+
+  // ==========================================================================
+  // Flop head
+  // ==========================================================================
+
+  // Bypass and SRAM read data never arrive in the same cycle
+  assign incoming      = bypass || in_flight;
+  assign incoming_data = in_flight ? sram_rd : push_data;
+
+  assign head_count      = {1'b0, head0_valid} + {1'b0, head1_valid};
+  assign head_count_next = head_count - {1'b0, pop} + {1'b0, incoming};
+
+  assign head0_shift = pop && head1_valid;
+  assign head0_load  = head0_shift || (incoming && (!head0_valid || pop));
+  assign head1_load  = incoming && (head0_valid && (head1_valid || !pop));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head0_valid <= 1'b0;
+      head1_valid <= 1'b0;
+    end else begin
+      head0_valid <= (head_count_next != 2'd0);
+      head1_valid <= (head_count_next == 2'd2);
+    end
+  end
+
+  rpe_clock_gate u_head0_gate (
+    .clk         (clk),
+    .enable      (head0_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (head0_clk)
+  );
+
+  always_ff @(posedge head0_clk) begin
+    head_data <= head0_shift ? head1_data : incoming_data;
+  end
+
+  rpe_clock_gate u_head1_gate (
+    .clk         (clk),
+    .enable      (head1_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (head1_clk)
+  );
+
+  always_ff @(posedge head1_clk) begin
+    head1_data <= incoming_data;
+  end
+
+  assign head_valid = head0_valid;
+
+  // ==========================================================================
+  // Batch-end marks
+  // ==========================================================================
+
+  // A mark holds the write sequence after the last record of its batch,
+  // including a record pushed in the same cycle.
+  assign push_seq = write_seq + SEQUENCE_W'(push);
+  assign pop_seq  = read_seq + SEQUENCE_W'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_seq  <= '0;
+      read_seq   <= '0;
+      mark_write <= '0;
+      mark_read  <= '0;
+      mark_count <= '0;
+      at_mark    <= 1'b0;
+    end else begin
+      write_seq <= push_seq;
+      read_seq  <= pop_seq;
+      at_mark   <= at_mark_next;
+      if (mark_push) begin
+        mark_write <= mark_write + 1'b1;
+      end
+      if (mark_pop) begin
+        mark_read <= mark_read + 1'b1;
+      end
+      if (mark_push && !mark_pop) begin
+        mark_count <= mark_count + 1'b1;
+      end else if (mark_pop && !mark_push) begin
+        mark_count <= mark_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_push) begin
+      mark_seq[mark_write] <= push_seq;
+    end
+  end
+
+  // at_mark is registered so that the egress pop and the SRAM read behind it
+  // start from a flip-flop. The egress never pops a record and a mark in the
+  // same cycle.
+  always_comb begin
+    if (mark_pop) begin
+      at_mark_next = (mark_count > (MARK_W+1)'(1)) ? (mark_seq[mark_read + 1'b1] == read_seq)
+                                                 : (mark_push && push_seq == read_seq);
+    end else begin
+      at_mark_next = (mark_count != '0) ? (mark_seq[mark_read] == pop_seq)
+                                        : (mark_push && push_seq == pop_seq);
+    end
+  end
+
+  // ==========================================================================
+  // Room and status
+  // ==========================================================================
+
+  assign room  = ({1'b0, count} + COUNT_W'(need_records) <= (COUNT_W+1)'(DEPTH))
+              && ({1'b0, mark_count} + (MARK_W+2)'(need_marks) <= (MARK_W+2)'(MARK_DEPTH));
+  assign empty = !head0_valid && sram_empty && !in_flight && (mark_count == '0);
+
+endmodule
