@@ -47,54 +47,54 @@ module rpe_egress
   } tag_t;
 
   // Credits
-  logic [LANES-1:0][1:0]         pending;
-  logic [LANES-1:0]              asking;
-  logic [LANES-1:0]              ahead;
-  logic [LANES-1:0]              grant;
-  logic [LANE_W-1:0]             last_grant;
-  logic [COUNT_W-1:0]            credits;
-  logic                          grant_enable;
+  logic [LANES-1:0][1:0]                   pending;
+  logic [LANES-1:0]                        asking;
+  logic [LANES-1:0]                        ahead;
+  logic [LANES-1:0]                        grant;
+  logic [LANE_W-1:0]                       last_grant;
+  logic [COUNT_W-1:0]                      credits;
+  logic                                    grant_enable;
 
   // Staging
-  logic                          write;
-  logic                          read;
-  logic [PTR_W-1:0]              write_ptr;
-  logic [PTR_W-1:0]              read_ptr;
-  logic [COUNT_W-1:0]            staged;
-  tag_t                          tag_mem [STAGE_USED];
-  logic [STAGE_BANKS-1:0]        bank_ce;
-  logic [STAGE_BANKS-1:0]        bank_we;
-  logic [STAGE_BANKS-1:0][STAGE_ADDR-1:0]   bank_addr;
-  logic [STAGE_BANKS-1:0][EGRESS_W-1:0]     bank_rd;
+  logic                                    write;
+  logic                                    read;
+  logic [PTR_W-1:0]                        write_ptr;
+  logic [PTR_W-1:0]                        read_ptr;
+  logic [COUNT_W-1:0]                      staged;
+  tag_t                                    tag_mem [STAGE_USED];
+  logic [STAGE_BANKS-1:0]                  bank_ce;
+  logic [STAGE_BANKS-1:0]                  bank_we;
+  logic [STAGE_BANKS-1:0][STAGE_ADDR-1:0]  bank_addr;
+  logic [STAGE_BANKS-1:0][EGRESS_W-1:0]    bank_rd;
 
   // Output stage
-  logic                          fetch;
-  logic                          fetch_bank;
-  tag_t                          fetch_tag;
-  logic [EGRESS_W-1:0]           fetch_data;
-  logic [1:0]                    reserved;
-  logic [1:0]                    landed;
-  logic [1:0]                    shown;
-  logic [1:0]                    land_sel;
-  logic [1:0]                    out_sel;
-  logic                          out_room;
-  logic                          close;
-  logic                          head_next;
-  logic                          head_after_pop;
-  logic                          valid_west;
-  logic                          pop;
-  logic                          pop_q;
-  logic [EGRESS_W-1:0]           out_data [OUT_REGS];
-  tag_t [OUT_REGS-1:0]           out_tag;
-  tag_t                          head_tag;
+  logic                                    fetch;
+  logic                                    fetch_bank;
+  tag_t                                    fetch_tag;
+  logic [EGRESS_W-1:0]                     fetch_data;
+  logic [1:0]                              reserved;
+  logic [1:0]                              landed;
+  logic [1:0]                              shown;
+  logic [1:0]                              land_sel;
+  logic [1:0]                              out_sel;
+  logic                                    out_room;
+  logic                                    close;
+  logic                                    head_next;
+  logic                                    head_after_pop;
+  logic                                    valid_west;
+  logic                                    pop;
+  logic                                    pop_q;
+  logic [EGRESS_W-1:0]                     out_data [OUT_REGS];
+  tag_t [OUT_REGS-1:0]                     out_tag;
+  tag_t                                    head_tag;
 
   // MBIST
-  logic                          bist_ce;
-  logic                          bist_we;
-  logic [STAGE_ADDR-1:0]         bist_addr;
-  logic                          bist_wbit;
-  logic                          bist_cmp;
-  logic                          bist_ebit;
+  logic                                    bist_ce;
+  logic                                    bist_we;
+  logic [STAGE_ADDR-1:0]                   bist_addr;
+  logic                                    bist_wbit;
+  logic                                    bist_cmp;
+  logic                                    bist_ebit;
 
   // ==========================================================================
   // Credit requests and grants
