@@ -60,88 +60,89 @@ module rpe_column
   // ==========================================================================
 
   // Write stage
-  logic [RUNS-1:0][RUN_W-1:0] stage_run;
-  logic [RUNS-1:0][RUN_W-1:0] beat_run;
-  logic [RUNS-1:0]            beat_used;
-  logic [RUNS-1:0]            stage_pending;
-  logic [RUNS-1:0]            stage_pending_next;
-  logic                       stage_last;
-  logic                       stage_last_next;
-  logic [RUNS-1:0]            pick;
-  logic [RUNS-1:0]            pick_next;
-  logic [RUNS-1:0]            pick_after;
-  logic [LENGTH_W-1:0]        pick_length;
-  logic [LENGTH_W-1:0]        pick_length_next;
-  logic                       dropping;
-  logic                       at_limit;
-  logic                       discard;
-  logic                       stage_clk;
+  logic [RUNS-1:0][RUN_W-1:0]             stage_run;
+  logic [RUNS-1:0][RUN_W-1:0]             beat_run;
+  logic [RUNS-1:0]                        beat_used;
+  logic [RUNS-1:0]                        stage_pending;
+  logic [RUNS-1:0]                        stage_pending_next;
+  logic                                   stage_last;
+  logic                                   stage_last_next;
+  logic [RUNS-1:0]                        pick;
+  logic [RUNS-1:0]                        pick_next;
+  logic [RUNS-1:0]                        pick_after;
+  logic [LENGTH_W-1:0]                    pick_length;
+  logic [LENGTH_W-1:0]                    pick_length_next;
+  logic                                   dropping;
+  logic                                   at_limit;
+  logic                                   discard;
+  logic                                   stage_clk;
 
   // Unpacker
-  logic                       has_run;
-  logic                       last_run;
-  logic                       run_go;
-  logic                       drop_go;
-  logic                       close_go;
-  logic                       stage_free;
-  logic                       beat_take;
-  logic [ROW_W:0]             row_last;
-  logic [ROW_W-1:0]           row_sum;
-  logic                       overflow;
-  logic [ROW_W-1:0]           end_row;
-  logic [VALUE_W-1:0]         entry_value;
-  logic [ENTRY_W-1:0]         entry;
-  logic                       row_clk;
+  logic                                   has_run;
+  logic                                   last_run;
+  logic                                   run_go;
+  logic                                   drop_go;
+  logic                                   close_go;
+  logic                                   stage_free;
+  logic                                   beat_take;
+  logic [ROW_W:0]                         row_last;
+  logic [ROW_W-1:0]                       row_sum;
+  logic                                   overflow;
+  logic [ROW_W-1:0]                       end_row;
+  logic [VALUE_W-1:0]                     entry_value;
+  logic [ENTRY_W-1:0]                     entry;
+  logic                                   row_clk;
 
   // SRAM FIFO
-  logic [PTR_W-1:0]           write_ptr;
-  logic [PTR_W-1:0]           read_ptr;
-  logic [PTR_W-1:0]           write_ptr_backlog;
-  logic [PTR_W-1:0]           read_ptr_sure;
-  logic                       sram_empty;
-  logic                       sram_full;
-  logic                       read_pending;
-  logic                       bypass;
-  logic                       cache_low;
-  logic                       cache_high;
-  logic                       pop_possible;
-  logic                       read_go;
-  logic                       read_sure;
-  logic                       write_go;
-  logic                       store_ok;
-  logic                       store_sure;
-  logic [ENTRY_W-1:0]         sram_rdata;
+  logic [PTR_W-1:0]                       write_ptr;
+  logic [PTR_W-1:0]                       read_ptr;
+  logic [PTR_W-1:0]                       write_ptr_inc;
+  logic [PTR_W-1:0]                       read_ptr_inc;
+  logic                                   sram_empty;
+  logic                                   sram_full;
+  logic                                   sram_one;
+  logic                                   sram_one_short;
+  logic                                   read_pending;
+  logic                                   bypass;
+  logic                                   cache_low;
+  logic                                   cache_high;
+  logic                                   pop_possible;
+  logic                                   read_go;
+  logic                                   read_sure;
+  logic                                   write_go;
+  logic                                   store_sure;
+  logic [ENTRY_W-1:0]                     sram_rdata;
 
   // Head cache
-  logic                       cache_valid0;
-  logic                       cache_valid1;
-  logic                       cache_valid0_next;
-  logic                       cache_valid1_next;
-  logic [ENTRY_W-1:0]         cache0;
-  logic [ENTRY_W-1:0]         cache1;
-  logic                       cache_in_valid;
-  logic [ENTRY_W-1:0]         cache_in;
-  logic                       cache0_load;
-  logic                       cache1_load;
-  logic                       bypass_push;
-  logic                       cache0_clk;
-  logic                       cache1_clk;
+  logic                                   cache_valid0;
+  logic                                   cache_valid1;
+  logic                                   cache_valid0_next;
+  logic                                   cache_valid1_next;
+  logic [ENTRY_W-1:0]                     cache0;
+  logic [ENTRY_W-1:0]                     cache1;
+  logic                                   cache_in_valid;
+  logic [ENTRY_W-1:0]                     cache_in;
+  logic                                   cache0_load;
+  logic                                   cache1_load;
+  logic                                   bypass_push;
+  logic                                   cache0_clk;
+  logic                                   cache1_clk;
 
   // Marks
-  logic [SEQ_W-1:0]                  push_seq;
-  logic [SEQ_W-1:0]                  push_seq_next;
-  logic [SEQ_W-1:0]                  pop_seq;
-  logic [SEQ_W-1:0]                  pop_seq_inc;
-  logic [MARK_DEPTH-1:0][SEQ_W-1:0]  mark_seq;
-  logic [MARK_W-1:0]                 mark_head;
-  logic [MARK_W:0]                   mark_count;
-  logic [MARK_W:0]                   mark_count_next;
-  logic [MARK_W-1:0]                 mark_tail;
-  logic [SEQ_W-1:0]                  first_mark;
-  logic [SEQ_W-1:0]                  second_mark;
-  logic                              mark_room;
-  logic                              mark_push;
-  logic                              at_mark_next;
+  logic [SEQ_W-1:0]                       push_seq;
+  logic [SEQ_W-1:0]                       push_seq_next;
+  logic [SEQ_W-1:0]                       pop_seq;
+  logic [SEQ_W-1:0]                       pop_seq_inc;
+  logic [MARK_DEPTH-1:0][SEQ_W-1:0]       mark_seq;
+  logic [MARK_W-1:0]                      mark_head;
+  logic [MARK_W:0]                        mark_count;
+  logic [MARK_W:0]                        mark_count_next;
+  logic [MARK_W-1:0]                      mark_tail;
+  logic [SEQ_W-1:0]                       first_mark;
+  logic [SEQ_W-1:0]                       second_mark;
+  logic                                   mark_room;
+  logic                                   mark_push;
+  logic                                   at_mark_next;
 
   // ==========================================================================
   // Write stage
@@ -162,10 +163,9 @@ module rpe_column
 
   // A column whose total is already 2^32 - 1 drops its next run as an
   // overflow, so that end rows stay strictly increasing.
-  assign at_limit = row_last == {1'b0, 32'hFFFF_FFFE};
-  assign discard  = dropping || at_limit;
+  assign discard = dropping || at_limit;
 
-  assign run_go   = has_run && !discard && store_ok && !(stage_last && last_run && !mark_room);
+  assign run_go   = has_run && !discard && store_sure && !(stage_last && last_run && !mark_room);
   assign drop_go  = has_run && discard && !(stage_last && !mark_room);
   assign close_go = !has_run && stage_last && mark_room;
   assign mark_push = stage_last && ((run_go && last_run) || drop_go || close_go);
@@ -210,12 +210,14 @@ module rpe_column
       stage_last    <= 1'b0;
       pick          <= '0;
       dropping      <= 1'b0;
+      at_limit      <= 1'b0;
       err_overflow  <= 1'b0;
     end else begin
       stage_pending <= stage_pending_next;
       stage_last    <= stage_last_next;
       pick          <= pick_next;
       dropping      <= (dropping || drop_go || (run_go && overflow)) && !mark_push;
+      at_limit      <= (run_go ? (end_row == 32'hFFFF_FFFE) : at_limit) && !mark_push;
       err_overflow  <= (run_go && overflow) || (drop_go && !dropping);
     end
   end
@@ -277,9 +279,6 @@ module rpe_column
   // SRAM FIFO
   // ==========================================================================
 
-  assign sram_empty = write_ptr == read_ptr;
-  assign sram_full  = (write_ptr[PTR_W-1] != read_ptr[PTR_W-1])
-                      && (write_ptr[PTR_W-2:0] == read_ptr[PTR_W-2:0]);
   assign bypass     = sram_empty && !read_pending;
 
   // A read is issued when the cache can take its data in the next cycle:
@@ -293,8 +292,9 @@ module rpe_column
   assign read_sure    = !sram_empty && (cache_low || (cache_high && pop_possible));
 
   // The write stage waits while the last SRAM entry is in flight, so that
-  // the column returns to the bypass.
-  assign store_ok   = bypass || (!sram_empty && !read_go && !sram_full);
+  // the column returns to the bypass. It also waits in a cycle where a read
+  // would follow a possible pop, whether or not the pop comes: the pop
+  // arrives late from the merge and must not reach the unpacker.
   assign store_sure = bypass || (!sram_empty && !read_sure && !sram_full);
 
   // Bypass into the cache when it has room after this cycle's pop
@@ -319,24 +319,31 @@ module rpe_column
     .fail       (bist_fail)
   );
 
-  // full is computed without the pop, so it may stay high one cycle late
-  assign write_ptr_backlog = write_ptr + PTR_W'(run_go && !bypass);
-  assign read_ptr_sure     = read_ptr + PTR_W'(!sram_empty && cache_low);
+  // Empty and full are kept as flags, selected late by this cycle's read
+  // and write, which never come together outside the bypass.
+  assign write_ptr_inc  = write_ptr + 1'b1;
+  assign read_ptr_inc   = read_ptr + 1'b1;
+  assign sram_one       = write_ptr == read_ptr_inc;
+  assign sram_one_short = (write_ptr_inc[PTR_W-1] != read_ptr[PTR_W-1])
+                          && (write_ptr_inc[PTR_W-2:0] == read_ptr[PTR_W-2:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr    <= '0;
       read_ptr     <= '0;
       read_pending <= 1'b0;
-      full         <= 1'b0;
+      sram_empty   <= 1'b1;
+      sram_full    <= 1'b0;
     end else begin
-      write_ptr    <= write_ptr + PTR_W'(write_go);
-      read_ptr     <= read_ptr + PTR_W'(read_go);
+      write_ptr    <= write_go ? write_ptr_inc : write_ptr;
+      read_ptr     <= read_go ? read_ptr_inc : read_ptr;
       read_pending <= read_go;
-      full         <= (write_ptr_backlog[PTR_W-1] != read_ptr_sure[PTR_W-1])
-                      && (write_ptr_backlog[PTR_W-2:0] == read_ptr_sure[PTR_W-2:0]);
+      sram_empty   <= !write_go && (read_go ? sram_one : sram_empty);
+      sram_full    <= !read_go && (write_go ? sram_one_short : sram_full);
     end
   end
+
+  assign full = sram_full;
 
   // ==========================================================================
   // Head cache
@@ -377,8 +384,9 @@ module rpe_column
     .gated_clk   (cache1_clk)
   );
 
+  // A full cache loads cache0 only on a pop, so the data select needs no pop
   always_ff @(posedge cache0_clk) begin
-    cache0 <= (pop && cache_valid1) ? cache1 : cache_in;
+    cache0 <= cache_valid1 ? cache1 : cache_in;
   end
 
   always_ff @(posedge cache1_clk) begin
@@ -402,7 +410,7 @@ module rpe_column
   assign first_mark      = mark_seq[mark_head];
   assign second_mark     = mark_seq[mark_head + 1'b1];
 
-  // pop and mark_pop never come together: a column at its mark is not popped
+  // A column at its mark is never popped, so pop and mark_pop exclude each other
   always_comb begin
     if (mark_pop) begin
       at_mark_next = (mark_count > (MARK_W+1)'(1)) ? (pop_seq == second_mark)

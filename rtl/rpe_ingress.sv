@@ -82,15 +82,32 @@ module rpe_ingress
   // beats on their way to it. It is reloaded while core_ready is low, so a
   // lane is counted only after every lane has left reset.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    logic take0;
-    logic take1;
+    logic                take0;
+    logic                take1;
+    logic [CREDIT_W-1:0] returned;
+    logic                room_none;
+    logic                room_one;
+    logic                room_two;
 
     assign take0 = accept[0] && (s_tdest[0][4:2] == 3'(lane));
     assign take1 = accept[1] && (s_tdest[1][4:2] == 3'(lane));
 
-    assign credits_next[lane] = credits[lane] + CREDIT_W'(credit_return[lane])
-                                - CREDIT_W'(take0) - CREDIT_W'(take1);
-    assign room[lane]         = credits_next[lane] >= CREDIT_W'(2);
+    // tvalid arrives late in the cycle, so the room is prepared for zero,
+    // one and two beats taken and selected by the beats of this cycle.
+    assign returned  = credits[lane] + CREDIT_W'(credit_return[lane]);
+    assign room_none = returned >= CREDIT_W'(2);
+    assign room_one  = returned >= CREDIT_W'(3);
+    assign room_two  = returned >= CREDIT_W'(4);
+
+    assign credits_next[lane] = returned - CREDIT_W'(take0) - CREDIT_W'(take1);
+
+    always_comb begin
+      case ({take1, take0})
+        2'b00:   room[lane] = room_none;
+        2'b11:   room[lane] = room_two;
+        default: room[lane] = room_one;
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (!core_ready) begin

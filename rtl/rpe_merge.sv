@@ -34,7 +34,6 @@ module rpe_merge
   logic [COLUMNS-1:0][COLUMNS-1:0] same;
   logic [COLUMNS-1:0]              is_min;
   logic [ROW_W-1:0]                min_end;
-  logic                            emit;
   logic                            first_segment;
   logic                            flushing;
   logic                            batch_open;
@@ -44,8 +43,8 @@ module rpe_merge
   // Head state
   // ==========================================================================
 
-  // A head of the current batch; a column at its mark may already hold
-  // entries of the next batch, which stay put.
+  // Heads of the current batch. A column at its mark may already hold
+  // entries of the next batch, which stay in place.
   assign ready_head = head_valid & ~at_mark;
   assign waiting    = ~head_valid & ~at_mark;
 
@@ -89,8 +88,6 @@ module rpe_merge
     end
   end
 
-  assign emit = segment_go;
-
   // ==========================================================================
   // Pops
   // ==========================================================================
@@ -113,7 +110,7 @@ module rpe_merge
   // ==========================================================================
 
   // The merge has no scan enable, so it holds no clock gate. seg_start and
-  // seg_value load in every cycle and are read only with seg_valid; seg_end
+  // seg_value load in every cycle and are read only with seg_valid. seg_end
   // holds the previous end row and loads through an enable mux.
   always_ff @(posedge clk) begin
     seg_start <= first_segment ? '0 : seg_end + 1'b1;
@@ -121,7 +118,7 @@ module rpe_merge
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (segment_go) begin
       seg_end <= min_end;
     end
   end
@@ -139,12 +136,12 @@ module rpe_merge
       err_mismatch  <= 1'b0;
       err_order     <= 1'b0;
     end else begin
-      seg_valid     <= emit;
+      seg_valid     <= segment_go;
       seg_batch_end <= token_go;
-      first_segment <= token_go || (first_segment && !emit);
+      first_segment <= token_go || (first_segment && !segment_go);
       flushing      <= (flushing || mismatch) && !token_go;
       batch_open    <= batch_open_next;
-      busy          <= batch_open_next || emit || token_go;
+      busy          <= batch_open_next || segment_go || token_go;
       err_mismatch  <= mismatch && !flushing;
       err_order     <= (|full) && (|waiting);
     end
