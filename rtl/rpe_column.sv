@@ -35,6 +35,8 @@ module rpe_column
 );
 
   localparam int PTR_W    = 9;
+  localparam int HOT_SPAN = 8;
+  localparam int HOT_W    = $clog2(HOT_SPAN + 1);
   localparam int MARK_W   = $clog2(MARK_DEPTH);
   localparam int VALUE_LO = LENGTH_W;
 
@@ -107,6 +109,9 @@ module rpe_column
   logic                                   cache_low;
   logic                                   cache_high;
   logic                                   pop_possible;
+  logic                                   hot;
+  logic [HOT_W-1:0]                       hot_count;
+  logic                                   backlog_write;
   logic                                   read_go;
   logic                                   read_sure;
   logic                                   write_go;
@@ -170,11 +175,8 @@ module rpe_column
   assign close_go = !has_run && stage_last && mark_room;
   assign mark_push = stage_last && ((run_go && last_run) || drop_go || close_go);
 
-  // beat_ready comes from registers only. It assumes that a head that can be
-  // popped is popped, which would give the SRAM port to a read.
-  assign stage_free = (!has_run && !stage_last) || drop_go || close_go
-                      || (has_run && last_run && !discard && store_sure
-                          && !(stage_last && !mark_room));
+  // run_go comes from registers only, and so does beat_ready
+  assign stage_free = (!has_run && !stage_last) || (run_go && last_run) || drop_go || close_go;
 
   assign beat_ready = stage_free && !mbist_mode;
   assign beat_take  = beat_valid && beat_ready;
@@ -288,14 +290,22 @@ module rpe_column
   assign cache_low    = !cache_valid1 && !(cache_valid0 && read_pending);
   assign cache_high   = (cache_valid1 && !read_pending) || (cache_valid0 && !cache_valid1 && read_pending);
   assign pop_possible = cache_valid0 && !at_mark;
-  assign read_go      = !sram_empty && (cache_low || (cache_high && pop));
-  assign read_sure    = !sram_empty && (cache_low || (cache_high && pop_possible));
+  assign hot          = hot_count != '0;
+  assign read_sure    = !sram_empty && (cache_low || (cache_high && pop_possible && hot));
 
   // The write stage waits while the last SRAM entry is in flight, so that
-  // the column returns to the bypass. It also waits in a cycle where a read
-  // would follow a possible pop, whether or not the pop comes: the pop
-  // arrives late from the merge and must not reach the unpacker.
-  assign store_sure = bypass || (!sram_empty && !read_sure && !sram_full);
+  // the column returns to the bypass. The pop arrives late from the merge
+  // and must not reach the unpacker, so the write decision assumes a pop
+  // wherever one can come, but only for a column popped in the last
+  // HOT_SPAN cycles. A column that is not being popped keeps taking runs.
+  // Without that a full cache would hold its write stage, and with it the
+  // lane input FIFO, while the merge waits on another column.
+  assign store_sure    = bypass || (!sram_empty && !read_sure && !sram_full);
+  assign backlog_write = run_go && !bypass;
+
+  // A read that a pop would start is dropped when a write was already
+  // decided. The cache then refills a cycle later.
+  assign read_go = !sram_empty && (cache_low || (cache_high && pop && !backlog_write));
 
   // Bypass into the cache when it has room after this cycle's pop
   assign bypass_push = bypass && run_go && (!cache_valid1 || pop);
@@ -332,12 +342,14 @@ module rpe_column
       write_ptr    <= '0;
       read_ptr     <= '0;
       read_pending <= 1'b0;
+      hot_count    <= '0;
       sram_empty   <= 1'b1;
       sram_full    <= 1'b0;
     end else begin
       write_ptr    <= write_go ? write_ptr_inc : write_ptr;
       read_ptr     <= read_go ? read_ptr_inc : read_ptr;
       read_pending <= read_go;
+      hot_count    <= pop ? HOT_W'(HOT_SPAN) : hot_count - HOT_W'(hot);
       sram_empty   <= !write_go && (read_go ? sram_one : sram_empty);
       sram_full    <= !read_go && (write_go ? sram_one_short : sram_full);
     end

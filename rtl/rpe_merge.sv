@@ -25,6 +25,11 @@ module rpe_merge
   output logic                            err_order
 );
 
+  // A column can lack a head for a cycle or two while its SRAM read is in
+  // flight, so an order error is raised only after ORDER_HOLD cycles.
+  localparam int ORDER_HOLD = 8;
+  localparam int ORDER_W    = $clog2(ORDER_HOLD + 1);
+
   logic [COLUMNS-1:0]              ready_head;
   logic [COLUMNS-1:0]              waiting;
   logic                            mismatch;
@@ -38,6 +43,8 @@ module rpe_merge
   logic                            flushing;
   logic                            batch_open;
   logic                            batch_open_next;
+  logic                            order_stuck;
+  logic [ORDER_W-1:0]              order_count;
 
   // ==========================================================================
   // Head state
@@ -124,6 +131,7 @@ module rpe_merge
   end
 
   assign batch_open_next = (batch_open || |pop) && !token_go;
+  assign order_stuck     = (|full) && (|waiting);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,6 +143,7 @@ module rpe_merge
       busy          <= 1'b0;
       err_mismatch  <= 1'b0;
       err_order     <= 1'b0;
+      order_count   <= '0;
     end else begin
       seg_valid     <= segment_go;
       seg_batch_end <= token_go;
@@ -143,7 +152,9 @@ module rpe_merge
       batch_open    <= batch_open_next;
       busy          <= batch_open_next || segment_go || token_go;
       err_mismatch  <= mismatch && !flushing;
-      err_order     <= (|full) && (|waiting);
+      order_count   <= !order_stuck ? '0
+                       : (order_count == ORDER_W'(ORDER_HOLD)) ? order_count : order_count + 1'b1;
+      err_order     <= order_stuck && (order_count == ORDER_W'(ORDER_HOLD));
     end
   end
 
