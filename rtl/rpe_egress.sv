@@ -30,7 +30,7 @@ module rpe_egress
   output logic [STAGE_BANKS-1:0] mbist_fail
 );
 
-  // Staging beats in use, half in each bank. The beat tags do not fit the
+  // Staging beats in use, in either bank. The beat tags do not fit the
   // 256-bit word and are held in flip-flops, which sets this depth.
   localparam int STAGE_USED = 64;
   localparam int PTR_W      = $clog2(STAGE_USED);
@@ -40,6 +40,7 @@ module rpe_egress
   localparam int LANE_W     = $clog2(LANES);
 
   typedef struct packed {
+    logic               bank;
     logic               kind;
     logic [2:0]         lane;
     logic               last;
@@ -61,6 +62,11 @@ module rpe_egress
   logic [PTR_W-1:0]                        write_ptr;
   logic [PTR_W-1:0]                        read_ptr;
   logic [COUNT_W-1:0]                      staged;
+  logic                                    read_bank;
+  logic                                    write_bank;
+  logic [PTR_W-1:0]                        read_next;
+  logic [STAGE_BANKS-1:0][STAGE_ADDR-1:0]  bank_write_addr;
+  logic [STAGE_BANKS-1:0][STAGE_ADDR-1:0]  bank_read_addr;
   tag_t                                    tag_mem [STAGE_USED];
   logic [STAGE_BANKS-1:0]                  bank_ce;
   logic [STAGE_BANKS-1:0]                  bank_we;
@@ -157,11 +163,16 @@ module rpe_egress
   // Staging banks
   // ==========================================================================
 
-  // The bus cannot stall, so its write always wins. Beats alternate between
-  // the banks, and a read waits only when it falls on the bank being written.
-  assign write    = bus_in.valid;
-  assign out_room = (reserved != 2'(OUT_REGS)) || pop_q;
-  assign read     = (staged != '0) && out_room && !(write && (write_ptr[0] == read_ptr[0]));
+  // The bus cannot stall, so a beat from the bus goes to the bank that does
+  // not hold the oldest staged beat, and a read never waits for a write.
+  // Each bank is deep enough for every staged beat, and the tag of each beat
+  // records its bank. read_bank is kept in a flip-flop, ahead of the SRAM
+  // inputs, and follows the oldest beat.
+  assign write      = bus_in.valid;
+  assign out_room   = (reserved != 2'(OUT_REGS)) || pop_q;
+  assign read       = (staged != '0) && out_room;
+  assign write_bank = !read_bank;
+  assign read_next  = read_ptr + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,18 +190,42 @@ module rpe_egress
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank <= 1'b0;
+    end else if (read && (staged > COUNT_W'(1))) begin
+      read_bank <= tag_mem[read_next].bank;
+    end else if (write && (staged == COUNT_W'(read))) begin
+      read_bank <= write_bank;
+    end
+  end
+
   // Tags
   always_ff @(posedge clk) begin
     if (write) begin
-      tag_mem[write_ptr] <= '{kind: bus_in.kind, lane: bus_in.lane, last: bus_in.last, keep: bus_in.keep};
+      tag_mem[write_ptr] <= '{bank: write_bank, kind: bus_in.kind, lane: bus_in.lane, last: bus_in.last,
+                              keep: bus_in.keep};
     end
   end
 
   for (genvar bank = 0; bank < STAGE_BANKS; bank++) begin : u_stage_gen
-    assign bank_we[bank]   = write && (write_ptr[0] == 1'(bank));
-    assign bank_ce[bank]   = bank_we[bank] || (read && (read_ptr[0] == 1'(bank)));
-    assign bank_addr[bank] = bank_we[bank] ? STAGE_ADDR'(write_ptr[PTR_W-1:1])
-                                           : STAGE_ADDR'(read_ptr[PTR_W-1:1]);
+    assign bank_we[bank]   = write && (write_bank == 1'(bank));
+    assign bank_ce[bank]   = bank_we[bank] || (read && (read_bank == 1'(bank)));
+    assign bank_addr[bank] = bank_we[bank] ? bank_write_addr[bank] : bank_read_addr[bank];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_write_addr[bank] <= '0;
+        bank_read_addr[bank]  <= '0;
+      end else begin
+        if (bank_we[bank]) begin
+          bank_write_addr[bank] <= bank_write_addr[bank] + 1'b1;
+        end
+        if (read && (read_bank == 1'(bank))) begin
+          bank_read_addr[bank] <= bank_read_addr[bank] + 1'b1;
+        end
+      end
+    end
 
     rpe_sram_64x256 u_sram (
       .clk        (clk),
@@ -223,7 +258,7 @@ module rpe_egress
     end else begin
       fetch <= read;
     end
-    fetch_bank <= read_ptr[0];
+    fetch_bank <= read_bank;
     fetch_tag  <= tag_mem[read_ptr];
   end
 

@@ -34,27 +34,53 @@ module rpe_lane_egress
   output logic                empty
 );
 
-  localparam int KINDS = 2;
+  localparam int RUN_W = ROW_W + 3;
+  localparam int BANKS = 3;
+  localparam int SEL   = 2;
 
-  logic [KINDS-1:0]                head_valid;
-  logic [KINDS-1:0][RECORD_W-1:0]  head_data;
-  logic [KINDS-1:0]                at_mark;
-  logic [KINDS-1:0]                pop;
-  logic [KINDS-1:0]                mark_pop;
+  // Beat registers: banks 0 and 1 take output runs in turn, bank 2 takes
+  // selection ranges.
+  logic [BANKS-1:0]                busy;
+  logic [BANKS-1:0]                closed;
+  logic [BANKS-1:0]                last;
+  logic [BANKS-1:0][2:0]           count;
+  logic [BANKS-1:0][RECORDS-1:0]   keep;
+  logic [BANKS-1:0][EGRESS_W-1:0]  beat;
+  logic [BANKS-1:0]                starts;
+  logic [BANKS-1:0]                closes;
+  logic [BANKS-1:0]                marks;
+  logic [BANKS-1:0]                sent;
+  logic [BANKS-1:0][RECORDS-1:0]   load;
 
-  logic [KINDS-1:0]                want_start;
-  logic [KINDS-1:0]                start;
-  logic [KINDS-1:0]                started;
-  logic [KINDS-1:0]                closed;
-  logic [KINDS-1:0]                last;
-  logic [KINDS-1:0]                sent;
-  logic [KINDS-1:0][RECORDS-1:0]   keep;
-  logic [KINDS-1:0][EGRESS_W-1:0]  beat;
+  // Output runs
+  logic                            fill;
+  logic                            spare;
+  logic                            run_send;
+  logic                            run_open;
+  logic                            run_begin;
+  logic                            run_filling;
+  logic                            run_full;
+  logic                            run_take;
+  logic                            run_close_full;
+  logic                            run_close_mark;
+  logic                            handoff;
+  logic [2:0]                      run_count;
 
+  // Selection ranges
+  logic                            sel_begin;
+  logic                            sel_filling;
+  logic                            sel_take;
+  logic                            sel_close_full;
+  logic                            sel_close_mark;
+
+  // Credits and insertion
   logic [1:0]                      credits;
+  logic                            run_ready;
+  logic                            sel_ready;
   logic                            offer;
   logic                            insert;
-  logic                            send_kind;
+  logic                            send_sel;
+  logic [1:0]                      send_bank;
   logic                            turn;
   logic                            data_clk;
   logic                            hop_valid;
@@ -64,79 +90,119 @@ module rpe_lane_egress
   logic [RECORDS-1:0]              hop_keep;
   logic [EGRESS_W-1:0]             hop_data;
 
-  assign head_valid = {sel_valid, run_valid};
-  assign head_data  = {sel_data, RECORD_W'(run_data)};
-  assign at_mark    = {sel_at_mark, run_at_mark};
-
-  assign run_pop      = pop[KIND_RUN];
-  assign sel_pop      = pop[KIND_SELECTION];
-  assign run_mark_pop = mark_pop[KIND_RUN];
-  assign sel_mark_pop = mark_pop[KIND_SELECTION];
-
   // ==========================================================================
-  // Beat start
+  // Output-run beats
   // ==========================================================================
 
-  // credit_req is one pulse per cycle, so the two kinds never start in the
-  // same cycle. Output runs go first and selection ranges follow a cycle later.
-  assign want_start = ~started & (head_valid | at_mark);
-  assign start[0]   = want_start[0];
-  assign start[1]   = want_start[1] && !want_start[0];
+  // fill names the bank that gathers output runs and run_send the bank that
+  // goes out next, so the two banks leave in the order they were filled.
+  assign spare       = !fill;
+  assign run_open    = busy[fill] && !closed[fill];
+  assign run_count   = count[fill];
+  assign run_begin   = !busy[fill] && (run_valid || run_at_mark);
+  assign run_filling = run_open || run_begin;
+  assign run_full    = run_open && (run_count == 3'd4);
+
+  assign run_close_mark = run_filling && run_at_mark;
+  assign run_close_full = run_full && run_valid && !run_at_mark;
+  assign run_take       = run_filling && run_valid && !run_at_mark && !run_full;
+
+  // The record that closes a full bank starts the other bank in the same
+  // cycle when that bank is free, so one lane takes a run in every cycle.
+  assign handoff = run_close_full && !busy[spare];
+
+  assign run_pop      = run_take || handoff;
+  assign run_mark_pop = run_close_mark;
+
+  always_comb begin
+    starts = '0;
+    closes = '0;
+    marks  = '0;
+    load   = '0;
+
+    starts[fill]  = run_begin;
+    starts[spare] = handoff;
+    closes[fill]  = run_close_mark || run_close_full;
+    marks[fill]   = run_close_mark;
+    for (int i = 0; i < RECORDS; i++) begin
+      load[fill][i] = run_take && (run_count == 3'(i));
+    end
+    load[spare][0] = handoff;
+
+    starts[SEL] = sel_begin;
+    closes[SEL] = sel_close_mark || sel_close_full;
+    marks[SEL]  = sel_close_mark;
+    for (int i = 0; i < RECORDS; i++) begin
+      load[SEL][i] = sel_take && (count[SEL] == 3'(i));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit_req <= 1'b0;
+      fill     <= 1'b0;
+      run_send <= 1'b0;
     end else begin
-      credit_req <= |start;
+      if (closes[fill]) begin
+        fill <= spare;
+      end
+      if (sent[0] || sent[1]) begin
+        run_send <= !run_send;
+      end
     end
   end
 
   // ==========================================================================
-  // Beat registers
+  // Selection-range beats
   // ==========================================================================
 
-  for (genvar k = 0; k < KINDS; k++) begin : g_kind
-    localparam int WIDTH = (k == 0) ? ROW_W + 3 : RECORD_W;
+  // credit_req carries one request per cycle. A range beat that would start
+  // together with a run beat waits one cycle.
+  assign sel_begin   = !busy[SEL] && (sel_valid || sel_at_mark) && !(run_begin || handoff);
+  assign sel_filling = (busy[SEL] && !closed[SEL]) || sel_begin;
 
-    logic             filling;
-    logic             take;
-    logic             close_mark;
-    logic             close_full;
-    logic [2:0]       count;
+  assign sel_close_mark = sel_filling && sel_at_mark;
+  assign sel_close_full = sel_filling && sel_valid && !sel_at_mark && (count[SEL] == 3'd4);
+  assign sel_take       = sel_filling && sel_valid && !sel_at_mark && (count[SEL] != 3'd4);
 
-    // A full beat closes only when the item after it is known. A mark closes
-    // it with m_tlast, so no empty beat follows a batch that fills it exactly.
-    assign filling    = (started[k] || start[k]) && !closed[k];
-    assign close_mark = filling && at_mark[k];
-    assign take       = filling && !at_mark[k] && head_valid[k] && (count != 3'd4);
-    assign close_full = filling && !at_mark[k] && head_valid[k] && (count == 3'd4);
+  assign sel_pop      = sel_take;
+  assign sel_mark_pop = sel_close_mark;
 
-    assign pop[k]      = take;
-    assign mark_pop[k] = close_mark;
+  // ==========================================================================
+  // Bank state and records
+  // ==========================================================================
+
+  // A full bank closes only when the item after it is known. A mark closes
+  // it with m_tlast, so no empty beat follows a batch that fills it exactly.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int WIDTH = (b == SEL) ? RECORD_W : RUN_W;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        started[k] <= 1'b0;
-        closed[k]  <= 1'b0;
-        last[k]    <= 1'b0;
-        count      <= 3'd0;
-      end else if (sent[k]) begin
-        started[k] <= 1'b0;
-        closed[k]  <= 1'b0;
-        count      <= 3'd0;
+        busy[b]   <= 1'b0;
+        closed[b] <= 1'b0;
+        last[b]   <= 1'b0;
+        count[b]  <= 3'd0;
+      end else if (sent[b]) begin
+        busy[b]   <= 1'b0;
+        closed[b] <= 1'b0;
+        count[b]  <= 3'd0;
       end else begin
-        if (start[k]) begin
-          started[k] <= 1'b1;
+        if (starts[b]) begin
+          busy[b] <= 1'b1;
         end
-        if (close_mark || close_full) begin
-          closed[k] <= 1'b1;
-          last[k]   <= close_mark;
+        if (closes[b]) begin
+          closed[b] <= 1'b1;
+          last[b]   <= marks[b];
         end
-        if (take) begin
-          count <= count + 3'd1;
+        if (|load[b]) begin
+          count[b] <= count[b] + 3'd1;
         end
       end
     end
+
+    logic [WIDTH-1:0] source;
+
+    assign source = (b == SEL) ? WIDTH'(sel_data) : WIDTH'(run_data);
 
     for (genvar i = 0; i < RECORDS; i++) begin : g_record
       logic             record_clk;
@@ -144,32 +210,47 @@ module rpe_lane_egress
 
       rpe_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((take && count == 3'(i)) || rst),
+        .enable      (load[b][i] || rst),
         .test_enable (scan_en),
         .gated_clk   (record_clk)
       );
 
       always_ff @(posedge record_clk) begin
-        record <= head_data[k][WIDTH-1:0];
+        record <= source;
       end
 
-      // Records past the count go out as zero
-      assign keep[k][i]                      = (count > 3'(i));
-      assign beat[k][RECORD_W*i +: RECORD_W] = keep[k][i] ? RECORD_W'(record) : '0;
+      // Records past the count are left as they are, the keep bits mark them
+      assign keep[b][i]                      = (count[b] > 3'(i));
+      assign beat[b][RECORD_W*i +: RECORD_W] = RECORD_W'(record);
     end
   end
+
+  assign empty = (busy == '0);
 
   // ==========================================================================
   // Credits and insertion
   // ==========================================================================
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_req <= 1'b0;
+    end else begin
+      credit_req <= |starts;
+    end
+  end
+
   // A closed beat goes into an empty slot when a credit is held. With both
-  // beats closed the kinds take turns.
-  assign offer     = (|closed) && (credits != 2'd0);
+  // kinds closed the kinds take turns, so neither waits on the other.
+  assign run_ready = closed[run_send];
+  assign sel_ready = closed[SEL];
+  assign offer     = (run_ready || sel_ready) && (credits != 2'd0);
   assign insert    = offer && !bus_in.valid;
-  assign send_kind = closed[1] && (!closed[0] || turn);
-  assign sent[0]   = insert && !send_kind;
-  assign sent[1]   = insert && send_kind;
+  assign send_sel  = sel_ready && (!run_ready || turn);
+  assign send_bank = send_sel ? 2'(SEL) : 2'(run_send);
+
+  assign sent[0]   = insert && !send_sel && !run_send;
+  assign sent[1]   = insert && !send_sel && run_send;
+  assign sent[SEL] = insert && send_sel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -178,7 +259,7 @@ module rpe_lane_egress
     end else begin
       credits <= credits + 2'(credit_grant) - 2'(insert);
       if (insert) begin
-        turn <= !send_kind;
+        turn <= !send_sel;
       end
     end
   end
@@ -205,10 +286,10 @@ module rpe_lane_egress
       hop_keep  <= bus_in.keep;
     end else begin
       hop_valid <= offer;
-      hop_kind  <= send_kind;
+      hop_kind  <= send_sel;
       hop_lane  <= 3'(LANE_ID);
-      hop_last  <= last[send_kind];
-      hop_keep  <= keep[send_kind];
+      hop_last  <= last[send_bank];
+      hop_keep  <= keep[send_bank];
     end
   end
 
@@ -221,7 +302,7 @@ module rpe_lane_egress
   );
 
   always_ff @(posedge data_clk) begin
-    hop_data <= bus_in.valid ? bus_in.data : beat[send_kind];
+    hop_data <= bus_in.valid ? bus_in.data : beat[send_bank];
   end
 
   assign bus_out.valid = hop_valid;
@@ -230,7 +311,5 @@ module rpe_lane_egress
   assign bus_out.last  = hop_last;
   assign bus_out.keep  = hop_keep;
   assign bus_out.data  = hop_data;
-
-  assign empty = (started == '0);
 
 endmodule

@@ -26,7 +26,9 @@ module rpe_record_fifo
   input  logic                mark_pop,
 
   // Room for the items that the pipeline can still deliver
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]          need_records,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]          need_marks,
   output logic                room,
   output logic                empty,
@@ -245,7 +247,12 @@ module rpe_record_fifo
   // Room and status
   // ==========================================================================
 
-  assign room  = ({1'b0, count} + COUNT_W'(need_records) <= (COUNT_W+1)'(DEPTH))
+  // The merge is let on only while the SRAM is empty, so the SRAM holds just
+  // the records still in the pipeline when the head fills. A push takes the
+  // port before a read, so a backlog in the SRAM would take one port cycle
+  // in and one out per record and halve the egress rate of the lane. Backlog
+  // waits in the column storage instead.
+  assign room  = sram_empty
               && ({1'b0, mark_count} + (MARK_W+2)'(need_marks) <= (MARK_W+2)'(MARK_DEPTH));
   assign empty = !head0_valid && sram_empty && !in_flight && (mark_count == '0);
 
