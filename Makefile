@@ -11,14 +11,26 @@ RESULTS_DIR ?= $(PNR_DIR)
 REPORTS_DIR ?= $(PNR_DIR)/reports
 LOG_DIR     ?= $(PNR_DIR)/logs
 PYTHON      ?= python3
+KLAYOUT     ?= klayout
 SDC_COMMON  ?= constraints/rpe_common.sdc
+SDCS         = $(SDC_FUNC) $(SDC_MBIST) $(SDC_SHIFT) $(SDC_COMMON)
+
+# Cell layouts for the GDS merge. The SRAMs have none and stay as their
+# LEF views.
+GDS_TECH     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_NO_CELLS ?= fakeram.*
 
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
-export NETLIST SDC_FUNC SDC_MBIST RESULTS_DIR REPORTS_DIR
+export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all floorplan place check-floorplan picture clean FORCE
+.PHONY: all flow floorplan place cts route finish gds clock-check \
+        check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
 all: place
+
+# Every stage to the GDS, then the clock checks after the tree and routing
+flow: gds clock-check
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -46,6 +58,15 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/p
 PLACE_INPUTS     = $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
                    $(SDC_FUNC) $(SDC_MBIST) $(SDC_COMMON) $(PNR_DIR)/floorplan.stamp
 PICTURE_INPUTS   = $(COMMON_INPUTS) flow/picture.tcl $(PNR_DIR)/place.stamp
+CTS_INPUTS       = $(COMMON_INPUTS) flow/cts.tcl flow/timing_scenes.tcl $(SDCS) \
+                   $(PNR_DIR)/place.stamp
+GRT_INPUTS       = $(COMMON_INPUTS) flow/grt.tcl flow/timing_scenes.tcl $(SDCS) \
+                   $(PNR_DIR)/cts.stamp
+DRT_INPUTS       = $(COMMON_INPUTS) flow/drt.tcl flow/timing_scenes.tcl $(SDCS) \
+                   $(PNR_DIR)/grt.stamp
+FINISH_INPUTS    = $(COMMON_INPUTS) flow/finish.tcl $(PNR_DIR)/drt.stamp
+GDS_INPUTS       = flow/gds.py $(PNR_DIR)/finish.stamp
+CLOCK_INPUTS     = $(COMMON_INPUTS) scripts/clock_report.tcl flow/timing_scenes.tcl $(SDCS)
 
 $(PNR_DIR)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 	$(update_stamp)
@@ -54,6 +75,27 @@ $(PNR_DIR)/place.stamp: $(PLACE_INPUTS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/picture.stamp: $(PICTURE_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/grt.stamp: $(GRT_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/drt.stamp: $(DRT_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/gds.stamp: $(GDS_INPUTS) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/clock_3_cts.stamp: $(CLOCK_INPUTS) $(PNR_DIR)/cts.stamp FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/clock_5_route.stamp: $(CLOCK_INPUTS) $(PNR_DIR)/drt.stamp FORCE
 	$(update_stamp)
 
 FORCE:
@@ -74,9 +116,59 @@ $(RESULTS_DIR)/2_place.odb: $(PNR_DIR)/place.stamp | $(RESULTS_DIR)/1_floorplan.
 	$(call run_layout,report_timing,TIMING_STAGE=2_place TIMING_MODE=func,2_place_timing_func)
 	$(call run_layout,report_timing,TIMING_STAGE=2_place TIMING_MODE=mbist,2_place_timing_mbist)
 
+cts: $(RESULTS_DIR)/3_cts.odb
+
+$(RESULTS_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp | $(RESULTS_DIR)/2_place.odb
+	$(call run_layout,cts,,cts)
+
+route: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/4_groute.odb: $(PNR_DIR)/grt.stamp | $(RESULTS_DIR)/3_cts.odb
+	$(call run_layout,grt,,grt)
+
+$(RESULTS_DIR)/5_route.odb: $(PNR_DIR)/drt.stamp | $(RESULTS_DIR)/4_groute.odb
+	$(call run_layout,drt,,drt)
+
+finish: $(RESULTS_DIR)/6_final.odb
+
+$(RESULTS_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp | $(RESULTS_DIR)/5_route.odb
+	$(call run_layout,finish,,finish)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final.gds: $(PNR_DIR)/gds.stamp | $(RESULTS_DIR)/6_final.odb
+	@echo "gds: merge"
+	@$(KLAYOUT) -zz -r flow/gds.py \
+	  -rd def_file=$(RESULTS_DIR)/6_final.def \
+	  -rd gds_out=$@ \
+	  -rd tech_file=$(GDS_TECH) \
+	  -rd lef_files='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' \
+	  -rd cell_gds='$(CELL_GDS)' \
+	  -rd allow_empty='$(GDS_NO_CELLS)' \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -n 30 $(LOG_DIR)/gds.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
+
+# Clock skew, insertion delay and port-register spread after the tree and
+# after routing. CLOCK_SPREAD_LIMIT overrides the limit in the settings. The
+# report stays when the check fails; the .pass file marks a passed check.
+clock-check: $(REPORTS_DIR)/3_cts_clock.pass $(REPORTS_DIR)/5_route_clock.pass
+
+$(REPORTS_DIR)/%_clock.pass: $(PNR_DIR)/clock_%.stamp | $(RESULTS_DIR)/%.odb
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@echo "clock check: $*"
+	@rm -f $(REPORTS_DIR)/$*_clock.rpt
+	@CLOCK_STAGE=$* CLOCK_REPORT=$(REPORTS_DIR)/$*_clock.rpt \
+	  $(LAYOUT_TOOL) scripts/clock_report.tcl > $(LOG_DIR)/$*_clock.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/$*_clock.rpt 2>/dev/null || tail -n 30 $(LOG_DIR)/$*_clock.log; \
+	  test $$status -eq 0
+	@touch $@
 
 check-floorplan: $(RESULTS_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py \

@@ -13,6 +13,7 @@ set reports_dir         $::env(REPORTS_DIR)
 set netlist_file        $::env(NETLIST)
 set sdc_func            $::env(SDC_FUNC)
 set sdc_mbist           $::env(SDC_MBIST)
+set sdc_shift           $::env(SDC_SHIFT)
 
 # ----------------------------------------------------------------------------
 # Platform
@@ -28,6 +29,7 @@ set macro_masters       {fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
 set site_name           asap7sc7p5t
 set tracks_file         $platform_dir/openRoad/make_tracks.tcl
 set wire_rc_file        $platform_dir/setRC.tcl
+set rc_rules_file       $platform_dir/rcx_patterns.rules
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # ----------------------------------------------------------------------------
@@ -84,10 +86,52 @@ set scan_leaf_fanout    24
 set scan_tree_fanout    12
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set timing_corners      {slow fast}
+set static_ports        {scan_en mbist_mode}
+set clock_wire_layer    M5
+set clock_gate_cells    ICGx*_ASAP7_75t_*
+set clock_trunk_cell    BUFx12f_ASAP7_75t_L
+set clock_taps          8
+set clock_line_step     80.0
+set clock_tree_cells    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew      20
+set port_spread_limit   30
+set cts_setup_margin    0
+set cts_hold_margin     0
+set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# M1 has no routing tracks on this platform, so signals reach the cell pins
+# on M1 through vias from M2 and are routed on M2 to M7.
 set max_routing_layer   M7
 set min_signal_layer    M2
 set min_clock_layer     M4
 set layer_adjustment    0.25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_setup_margin  0
+set route_hold_margin   0
+set route_iterations    64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, since decap cells put in after routing can break
+# spacing to the wires above them. A gap takes fillers of the threshold
+# voltage beside it, so every flavour is listed.
+set fill_cells          {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set netlist_skip_cells  [concat $fill_cells TAPCELL_ASAP7_75t_R]
