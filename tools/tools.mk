@@ -79,7 +79,19 @@ synth: $(SYNTH_NETLIST)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/slvt_share.rpt; \
 	status=$$?; cat $(SYNTH_DIR)/slvt_share.rpt; exit $$status
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) constraints/rpe_common.sdc
+# The netlist is rebuilt when the hash of its inputs changes, never on
+# dates alone, as for the layout stages.
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) constraints/rpe_common.sdc
+
+$(SYNTH_DIR)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTH_TOOL) $(SYNTH_THREADS) $(RTL_FILES) $(LIB_SLOW)'; cat $(filter-out FORCE,$^); } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of synthesis changed"; fi
+
+FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_STAGES)
 	$(SYNTH_ENV) SYNTH_DIR='$(SYNTH_DIR)' SYNTH_NETLIST='$(SYNTH_NETLIST)' \
@@ -96,3 +108,6 @@ synth-modules:
 	grep -E '^=== |cells$$' $(MODULES_DIR)/cells.rpt
 
 .DEFAULT_GOAL := $(including_goal)
+
+include tools/equiv.mk
+include tools/sim.mk

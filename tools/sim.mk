@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# sim.mk: testbench runs and the reset check in poppy
+# ----------------------------------------------------------------------------
+
+# The rules here must not become the default goal of the including Makefile.
+sim_including_goal := $(.DEFAULT_GOAL)
+
+SIM_TOOL    ?= poppy
+SIM_DIR     ?= build/sim
+SIM_THREADS ?= 4
+SIM_PERIOD  ?= 0.833
+SIM_TIMEOUT ?= 900
+
+TEST ?= workload
+SEED ?= 1
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# RTL, testbench and runs come from design.json, the macro and clock gate
+# models from tb/.
+BENCH        = python3 tools/bench_runs.py design.json
+MODEL_FILES := $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
+
+SIM_CMD = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
+          --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
+
+.PHONY: sim sim-all reset-check sim-files
+
+sim-files:
+	@mkdir -p $(SIM_DIR)/logs
+	@{ $(BENCH) files; printf '%s\n' $(MODEL_FILES); } > $(SIM_DIR)/bench.f
+	@{ $(BENCH) files | grep -v '^tb/'; printf '%s\n' $(MODEL_FILES) tb/rpe_reset_tb.sv; } \
+	  > $(SIM_DIR)/reset.f
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Plusargs hold brackets, so globbing is off in these recipes.
+sim: sim-files
+	@set -f; tools/sim_run.sh $(SIM_DIR)/logs/$(TEST)_$(SEED).log 'BENCH PASS' \
+	  $(SIM_CMD) -f $(SIM_DIR)/bench.f --top $$($(BENCH) top) --seed $(SEED) \
+	  $$($(BENCH) run $(TEST) $(SEED)) +period_ns=$(SIM_PERIOD)
+
+# Every run is made, and the target fails if any one failed.
+sim-all: sim-files
+	@set -f; top=$$($(BENCH) top); $(BENCH) runs > $(SIM_DIR)/runs.txt; \
+	count=0; failed=0; start=$$(date +%s); \
+	while read -r args; do \
+	  count=$$((count + 1)); \
+	  echo "run $$count: $$args"; \
+	  tools/sim_run.sh $(SIM_DIR)/logs/run_$$count.log 'BENCH PASS' \
+	    $(SIM_CMD) -f $(SIM_DIR)/bench.f --top $$top --seed $(SEED) \
+	    $$args +period_ns=$(SIM_PERIOD) < /dev/null || failed=$$((failed + 1)); \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "$$count runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Reset check
+# ----------------------------------------------------------------------------
+
+# Four states from an unknown start, in functional and in MBIST mode.
+# RESET_ARGS adds plusargs, such as +core_reset_cycles=N.
+RESET_ARGS ?=
+
+reset-check: sim-files
+	@set -f; failed=0; \
+	for mode in 0 1; do \
+	  log=$(SIM_DIR)/logs/reset_mbist_mode_$$mode.log; \
+	  verdict=$$(tools/sim_run.sh $$log 'RESET CHECK PASS' \
+	    $(SIM_CMD) -f $(SIM_DIR)/reset.f --top rpe_reset_tb \
+	    +mbist_mode=$$mode $(RESET_ARGS) +period_ns=$(SIM_PERIOD)) || failed=1; \
+	  grep -a -E '^(reset check:|core |ring |after )' $$log; \
+	  echo "$$verdict"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.DEFAULT_GOAL := $(sim_including_goal)
