@@ -16,7 +16,7 @@ package rpe_pkg;
   localparam int ROW_W           = 32;
   localparam int LENGTH_W        = 16;
   localparam int ENTRY_W         = VALUE_W + ROW_W;
-  localparam int IN_FIFO_DEPTH   = 6;
+  localparam int IN_FIFO_DEPTH   = 5;
   localparam int MARK_DEPTH      = 4;
   localparam int SEQ_W           = 10;
 
