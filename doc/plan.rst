@@ -109,8 +109,7 @@ A lane keeps up with one beat per cycle while its FIFO depth D is at least
 r + 2, where r is the number of cycles from the transfer to the cycle in
 which the credit is counted. In steady state r beats are outstanding, and
 ``tready`` needs two credits left for the two ports. With r = 3 a depth of 5
-is enough. ``IN_FIFO_DEPTH`` is 6, so the loop still keeps up if the credit
-from lane 5 needs one more register (r = 4). The transfer-to-``tready``
+is enough, and ``IN_FIFO_DEPTH`` is 5. The transfer-to-``tready``
 latency is r + 1, 4 or 5 cycles, within the data mover's skid depth of 5.
 
 ``tready`` is loaded from the next value of every counter, which already
@@ -208,7 +207,7 @@ Counts marked "about" include small control registers not fixed yet.
 =============================  ==================================================  ============
 Unit                           Storage                                             Flip-flops
 =============================  ==================================================  ============
-Input FIFO                     6 entries x 243 bits (column, last, 240 data)       1,458
+Input FIFO                     5 entries x 243 bits (column, last, 240 data)       1,215
 Column write stages            4 x (5 x 48 run bits + 5 valid + last)              984
 Column head caches             4 x 2 x (64 + valid)                                520
 Column totals                  4 x 33                                              132
@@ -223,12 +222,12 @@ Lane egress beat registers     2 x (256 data + 4 keep + last + count)           
 Collection bus hop             one slot of 266 bits                                266
 BIST engine and fail bits      address, state, six fail bits                       about 30
 Reset, idle, credit, errors                                                        about 50
-Total                                                                              about 5,550
+Total                                                                              about 5,310
 =============================  ==================================================  ============
 
-The storage fixed above comes to about 5,550 flip-flops a lane, against the
-budget of about 4,000 flip-flops and 12,000 cells a lane. An input FIFO of
-five entries, the minimum of section 3.1, saves 243.
+The storage fixed above comes to about 5,310 flip-flops a lane, against the
+budget of about 4,000 flip-flops and 12,000 cells a lane. The input FIFO has
+the five entries that section 3.1 requires, no more.
 
 4.2  Fixed part
 ---------------
@@ -241,17 +240,19 @@ Unit                           Storage                                          
 Pin capture and broadcast      2 x (240 data + 5 dest + last + accept)             494
 Credit counters, ready         6 x 3 + 3                                           21
 Egress output stage            3 x (256 + 4 + 1 + 4 + 1)                           798
-Staging beat tags              128 x 8 (record count, last, kind, lane)            1,024
+Staging beat tags              64 x 9 (record count, last, kind, lane)             576
 Egress control                 pointers, pool, pending counts, transport           about 100
 Egress BIST engine                                                                 about 20
 Configuration ring             238 x 8 + control                                   about 1,925
 Configuration control          80 snapshot + 19 sticky + control                   about 130
 Reset control, synchronizers                                                       about 20
-Total                                                                              about 4,530
+Total                                                                              about 4,080
 =============================  ==================================================  ============
 
 The staging banks hold only the 256 data bits of a beat, so the tags of each
-staged beat are kept in flip-flops.
+staged beat are kept in flip-flops. For that reason 32 words of each bank
+are used, and the credit pool is 64 beats, several times the request and bus
+loop.
 
 4.3  Size of the block
 ----------------------
@@ -266,21 +267,27 @@ Item                                      Planned             Measured
 fakeram_256x64                            30                  30, fixed by the structure
 fakeram7_128x64                           6                   6, fixed by the structure
 fakeram7_64x256                           2                   2, fixed by the structure
-Flip-flops, six lanes                     about 33,300        to be measured at first synthesis
-Flip-flops, fixed part                    about 4,530         to be measured at first synthesis
-Standard cells, whole block               under 100,000       to be measured at first synthesis
-Standard-cell area after the scan swap    about 21,000 um2    to be measured at first synthesis
+Flip-flops, six lanes                     about 31,860        31,800 (5,300 a lane)
+Flip-flops, fixed part                    about 4,080         4,030
+Standard cells, whole block               under 100,000       108,582
+Standard-cell area after the scan swap    about 21,000 um2    about 20,600 um2
 ========================================  ==================  ====================================
 
-The block must synthesize to fewer than 100,000 cells, and sign-off fits
-110,000. The lane count stays at 6 while the synthesized count is under that
-limit. Should it be over after the storage has been worked, the lane count
-is set to the largest value that fits, the macro count follows, and the
-reason is entered here.
+The measured figures come from the synthesis at commit fd65e1e (input FIFO of
+five beats), whose report gives 108,582 cells with 35,827 flip-flops and
+38 macros. Per module, at the first synthesis of the whole block, a column
+took about 1,920 cells, a lane about 18,000, the egress packer about 5,900
+and the ring about 5,700.
 
-The area estimate counts 37,800 flip-flops as SDFHx1 (0.3645 um2 against
-0.2916 um2 for DFFHQNx1), 13,800 um2, and about 62,000 other cells at an
-average of about 0.12 um2.
+The block was planned under 100,000 cells, and sign-off fits 110,000. The
+measured 108,582 is under the latter, so the lane count stays at 6. The
+12,000-cell budget of a lane is missed by about half, because every flip-flop
+of the fixed storage costs about three cells in this library (the QN-only
+flip-flop, its inverter and its load logic).
+
+The area after the scan swap counts every flip-flop as SDFHx1 (0.3645 um2
+against 0.2916 um2 for DFFHQNx1). The figure in the table is the floorplan
+report of the first placement run (runs/, run 2).
 
 5  Clocks, resets and modes
 ===========================

@@ -30,8 +30,9 @@ SIM_CMD = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
 
 sim-files:
 	@mkdir -p $(SIM_DIR)/logs
-	@{ $(BENCH) files; printf '%s\n' $(MODEL_FILES); } > $(SIM_DIR)/bench.f
-	@{ $(BENCH) files | grep -v '^tb/'; printf '%s\n' $(MODEL_FILES) tb/rpe_reset_tb.sv; } \
+	@$(BENCH) files > $(SIM_DIR)/design.f
+	@{ cat $(SIM_DIR)/design.f; printf '%s\n' $(MODEL_FILES); } > $(SIM_DIR)/bench.f
+	@{ grep -v '^tb/' $(SIM_DIR)/design.f; printf '%s\n' $(MODEL_FILES) tb/rpe_reset_tb.sv; } \
 	  > $(SIM_DIR)/reset.f
 
 # ----------------------------------------------------------------------------
