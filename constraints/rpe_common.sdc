@@ -78,7 +78,7 @@ set_output_delay {*}$ring_reference -min 0    $ring_outputs
 # Test and status pins
 # ----------------------------------------------------------------------------
 
-set other_inputs  [get_ports {rst_n scan_en mbist_mode}]
+set other_inputs  [get_ports {scan_en mbist_mode}]
 set other_outputs [get_ports {mbist_done mbist_fail}]
 
 set_input_delay  {*}$clk_reference -max [expr {0.40 * $clk_period}] $other_inputs
@@ -91,8 +91,9 @@ set_output_delay {*}$clk_reference -min 0                           $other_outpu
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous to clk and is read only by the first stage of its
-# reset synchronizer, which resolves any arrival time. Bound the path to one
-# core period instead of timing it against the clock, and check no hold.
+# reset synchronizer, which resolves any arrival time. It gets no input delay:
+# the path is bounded to one core period instead of being timed against the
+# clock, and hold is not checked.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous reset input into a two-flop synchronizer, as above.
 set_false_path -hold -from [get_ports rst_n]

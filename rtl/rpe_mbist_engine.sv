@@ -24,6 +24,7 @@ module rpe_mbist_engine #(
   logic              second;
   logic              started;
   logic              finishing;
+  logic              draining;
   logic              two_ops;
   logic              down;
   logic              element_end;
@@ -115,11 +116,16 @@ module rpe_mbist_engine #(
   assign bist_cmp  = bist_ce && !bist_we;
   assign bist_ebit = read_value;
 
+  // The collars compare in two steps, so done waits one cycle more
   always_ff @(posedge clk) begin
     if (rst) begin
-      done <= 1'b0;
-    end else if (finishing) begin
-      done <= 1'b1;
+      draining <= 1'b0;
+      done     <= 1'b0;
+    end else begin
+      draining <= finishing;
+      if (draining) begin
+        done <= 1'b1;
+      end
     end
   end
 

@@ -31,13 +31,17 @@ module rpe_sram_128x64 (
   logic          mismatch;
   logic          cmp_q;
   logic          ebit_q;
+  logic          cmp_qq;
+  logic          ebit_qq;
+  logic [0:0]    ones_q;
+  logic [0:0]    zeros_q;
   logic          bist_in_range;
   logic          bist_in_range_q;
 
   // Engine addresses at or above the depth would alias low words
   assign bist_in_range = ~bist_addr[7];
 
-  // Compare one cycle after the read
+  // Read flags, one cycle after the read
   always_ff @(posedge clk) begin
     bist_in_range_q <= bist_in_range;
     cmp_q           <= bist_cmp;
@@ -50,7 +54,19 @@ module rpe_sram_128x64 (
   assign macro_addr = mbist_mode ? bist_addr[6:0] : addr_in;
   assign macro_wd   = mbist_mode ? {64{bist_wbit}} : wd_in;
 
-  assign mismatch = cmp_q & bist_in_range_q & (rd_out != {64{ebit_q}});
+  // Words are solid in March C-, so each 64-bit group is reduced to all ones
+  // and all zeros, registered, and checked against the expected bit a cycle
+  // later. The expected bit then drives two gates instead of every data bit.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 1; g++) begin
+      ones_q[g]  <= &rd_out[64*g +: 64];
+      zeros_q[g] <= ~|rd_out[64*g +: 64];
+    end
+    cmp_qq  <= cmp_q & bist_in_range_q;
+    ebit_qq <= ebit_q;
+  end
+
+  assign mismatch = cmp_qq & (ebit_qq ? ~&ones_q : ~&zeros_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
