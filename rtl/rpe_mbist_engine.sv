@@ -25,6 +25,7 @@ module rpe_mbist_engine #(
   logic              started;
   logic              finishing;
   logic              draining;
+  logic              settling;
   logic              two_ops;
   logic              down;
   logic              element_end;
@@ -116,14 +117,17 @@ module rpe_mbist_engine #(
   assign bist_cmp  = bist_ce && !bist_we;
   assign bist_ebit = read_value;
 
-  // The collars compare in two steps, so done waits one cycle more
+  // The collars register the engine's signals and compare in two steps, so
+  // done waits two cycles more
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b0;
+      settling <= 1'b0;
       done     <= 1'b0;
     end else begin
       draining <= finishing;
-      if (draining) begin
+      settling <= draining;
+      if (settling) begin
         done <= 1'b1;
       end
     end

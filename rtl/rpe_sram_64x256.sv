@@ -29,6 +29,12 @@ module rpe_sram_64x256 (
   logic [5:0]    macro_addr;
   logic [255:0]   macro_wd;
   logic          mismatch;
+  logic          local_ce;
+  logic          local_we;
+  logic [5:0]    local_addr;
+  logic          local_wbit;
+  logic          local_cmp;
+  logic          local_ebit;
   logic          cmp_q;
   logic          ebit_q;
   logic          cmp_qq;
@@ -36,16 +42,27 @@ module rpe_sram_64x256 (
   logic [3:0]    ones_q;
   logic [3:0]    zeros_q;
 
+  // Engine signals are registered beside each macro, so that one engine
+  // flip-flop does not drive the pins of six macros across the lane.
+  always_ff @(posedge clk) begin
+    local_ce   <= bist_ce;
+    local_we   <= bist_we;
+    local_addr <= bist_addr;
+    local_wbit <= bist_wbit;
+    local_cmp  <= bist_cmp;
+    local_ebit <= bist_ebit;
+  end
+
   // Collar
-  assign macro_ce   = mbist_mode ? bist_ce : ce_in;
-  assign macro_we   = mbist_mode ? bist_we : we_in;
-  assign macro_addr = mbist_mode ? bist_addr : addr_in;
-  assign macro_wd   = mbist_mode ? {256{bist_wbit}} : wd_in;
+  assign macro_ce   = mbist_mode ? local_ce : ce_in;
+  assign macro_we   = mbist_mode ? local_we : we_in;
+  assign macro_addr = mbist_mode ? local_addr : addr_in;
+  assign macro_wd   = mbist_mode ? {256{local_wbit}} : wd_in;
 
   // Read flags, one cycle after the read
   always_ff @(posedge clk) begin
-    cmp_q  <= bist_cmp;
-    ebit_q <= bist_ebit;
+    cmp_q  <= local_cmp;
+    ebit_q <= local_ebit;
   end
 
   // Words are solid in March C-, so each 64-bit group is reduced to all ones
