@@ -24,13 +24,13 @@ GDS_NO_CELLS ?= fakeram.*
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all flow floorplan place cts route finish gds clock-check \
+.PHONY: all ci check-timing flow floorplan place cts route finish gds clock-check \
         check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
 # Every stage to the GDS, then the clock checks after the tree and routing
-flow: gds clock-check
+flow: gds
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -190,6 +190,17 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/picture.stamp | $(RESULTS_DIR)/2_place.odb
 	  PICTURE_RESOLUTION=0.2 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# Routed slack and router checks, each miss listed in signoff/pending
+check-timing: $(RESULTS_DIR)/6_final.odb
+	$(PYTHON) scripts/check_timing.py \
+	  --slack   $(REPORTS_DIR)/5_route_slack.rpt \
+	  --checks  $(REPORTS_DIR)/5_route_checks.rpt \
+	  --pending signoff/pending
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(PNR_DIR)

@@ -1,0 +1,30 @@
+==========================
+Runs of the evaluator flow
+==========================
+
+Each run is listed below with the commit of its RTL and scripts. Slack is
+at SS (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty; hold is at FF
+with 8 ps. Placed timing uses ideal clocks. Overflow is the global router's
+count of gcell edges over capacity. A record of each run that decided
+something stands beside this file.
+
+===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
+Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS  DRC   Overflow   Cells    Utilization   Record
+===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
+1    51b218a   synthesis  -319 ps (est.)   \-               -76,518 ps  \-        \-    \-         109,746  \-            r01_first_synthesis.rst
+2    51b218a   placement  -67.1 ps         -336 ps          -826 ps     \-        \-    1 edge     112,000  61.8 %        r02_first_placement.rst
+3    51b218a   routing    -81.6 ps         -81.6 ps         -170.5 ps   -35.4 ps  8     0          153,615  67 %          r03_first_route.rst
+4    fd65e1e   synthesis  -136 ps (est.)   \-               \-          \-        \-    \-         108,582  \-            r04_size.rst
+5    fd65e1e   placement  -49.1 ps         -497.4 ps        -448 ps     \-        \-    \-         \-       62.2 %        r05_collar_compare.rst
+6    c3f710c   placement  -39.2 ps         -73.8 ps         -108 ps     \-        \-    6 edges    \-       62.2 %        r05_collar_compare.rst
+7    fd65e1e   routing    -112.2 ps        -112.2 ps        -114.6 ps   -85.8 ps  8     0          154,052  \-            r03_first_route.rst
+8    c3f710c   bench      \-               \-               \-          \-        \-    \-         \-       \-            r06_bench_figures.rst
+9    latest    placement  -94.9 ps         -94.9 ps         -1,562 ps   \-        \-    \-         109,711  61.8 %        r05_collar_compare.rst
+===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
+
+Run 9 is the commit that registers the engine's signals in the collars (the
+last RTL commit of this table). In runs 3 and 7 the hold column gives the worst hold slack of any mode, which
+is shift (a scan input into the head of the ring chain); func and mbist
+hold at FF are +0.5 ps or better in run 7. Run 2's overflow is the placer's
+routability estimate, runs 3 and 7 have no overflow on real tracks. Cells of
+runs 3 and 7 include the hold-repair delay cells and exclude fillers.
