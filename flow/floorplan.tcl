@@ -127,12 +127,13 @@ if {[array size stack_slot] != $lanes * 6 || [llength $egress_macros] != 2} {
 }
 
 # Stacks hang from the north edge, each macro on the 2.16 um grid so that the
-# M4 pins of both orientations land on tracks.
-proc place_stack {x top instances orientation} {
-  set y $top
+# M4 pins of both orientations land on tracks. Macros of a stack are placed
+# gap apart.
+proc place_stack {x top instances orientation {gap 0.0}} {
+  set y [expr {$top + $gap}]
   foreach inst $instances {
     set height [um [[$inst getMaster] getHeight]]
-    set y [snap_down [expr {$y - $height}] $::placement_grid]
+    set y [snap_down [expr {$y - $gap - $height}] $::placement_grid]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -157,8 +158,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set east_x [snap_down [expr {$right - $macro_halo - $ram_w}] $site_width]
   place_stack $west_x $core_ury \
     [list $stack_slot($lane,west,0) $stack_slot($lane,west,1) $stack_slot($lane,west,2)] MY
+  # The east stack is 20 um shorter than the west one, so its macros keep
+  # both halos between them. Abutted, the router could not reach the top pin
+  # of the selection queue under the output-run SRAM.
   place_stack $east_x $core_ury \
-    [list $stack_slot($lane,east,0) $stack_slot($lane,east,1) $stack_slot($lane,east,2)] R0
+    [list $stack_slot($lane,east,0) $stack_slot($lane,east,1) $stack_slot($lane,east,2)] R0 \
+    [expr {2 * $macro_halo}]
 }
 
 # ----------------------------------------------------------------------------
