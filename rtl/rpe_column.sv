@@ -73,7 +73,9 @@ module rpe_column
   logic [RUNS-1:0]                        pick_next;
   logic [RUNS-1:0]                        pick_after;
   logic [LENGTH_W-1:0]                    pick_length;
-  logic [LENGTH_W-1:0]                    pick_length_next;
+  logic                                   length_load;
+  logic                                   length_from_beat;
+  logic                                   length_clk;
   logic                                   dropping;
   logic                                   at_limit;
   logic                                   discard;
@@ -86,6 +88,8 @@ module rpe_column
   logic                                   drop_go;
   logic                                   close_go;
   logic                                   stage_free;
+  logic                                   run_ok;
+  logic                                   last_ok;
   logic                                   beat_take;
   logic [ROW_W:0]                         row_last;
   logic [ROW_W-1:0]                       row_sum;
@@ -105,22 +109,34 @@ module rpe_column
   logic                                   sram_one;
   logic                                   sram_one_short;
   logic                                   read_pending;
+  logic                                   read_pending_data;
   logic                                   bypass;
   logic                                   cache_low;
   logic                                   cache_high;
   logic                                   pop_possible;
   logic                                   hot;
+  logic                                   hot_next;
   logic [HOT_W-1:0]                       hot_count;
   logic                                   backlog_write;
   logic                                   read_go;
   logic                                   read_sure;
   logic                                   write_go;
+  logic                                   read_base;
+  logic                                   read_pop;
+  logic                                   read_go_pop;
+  logic                                   write_go_pop;
+  logic                                   write_go_hold;
+  logic                                   sram_empty_pop;
+  logic                                   sram_empty_hold;
+  logic                                   sram_full_pop;
+  logic                                   sram_full_hold;
   logic                                   store_sure;
   logic [ENTRY_W-1:0]                     sram_rdata;
 
   // Head cache
   logic                                   cache_valid0;
   logic                                   cache_valid1;
+  logic                                   cache_valid1_data;
   logic                                   cache_valid0_next;
   logic                                   cache_valid1_next;
   logic [ENTRY_W-1:0]                     cache0;
@@ -148,6 +164,15 @@ module rpe_column
   logic                                   mark_room;
   logic                                   mark_push;
   logic                                   at_mark_next;
+  logic [SEQ_W-1:0]                       push_seq_inc;
+  logic                                   pop_at_first;
+  logic                                   inc_at_first;
+  logic                                   pop_at_second;
+  logic                                   pop_at_push;
+  logic                                   pop_at_push_inc;
+  logic                                   inc_at_push;
+  logic                                   pop_at_new;
+  logic                                   inc_at_new;
 
   // ==========================================================================
   // Write stage
@@ -170,13 +195,16 @@ module rpe_column
   // overflow, so that end rows stay strictly increasing.
   assign discard = dropping || at_limit;
 
-  assign run_go   = has_run && !discard && store_sure && !(stage_last && last_run && !mark_room);
+  // store_sure is the deepest term, so it joins last
+  assign run_ok   = has_run && !discard && !(stage_last && last_run && !mark_room);
+  assign last_ok  = has_run && last_run && !discard && !(stage_last && !mark_room);
+  assign run_go   = run_ok && store_sure;
   assign drop_go  = has_run && discard && !(stage_last && !mark_room);
   assign close_go = !has_run && stage_last && mark_room;
   assign mark_push = stage_last && ((run_go && last_run) || drop_go || close_go);
 
   // run_go comes from registers only, and so does beat_ready
-  assign stage_free = (!has_run && !stage_last) || (run_go && last_run) || drop_go || close_go;
+  assign stage_free = (!has_run && !stage_last) || drop_go || close_go || (last_ok && store_sure);
 
   assign beat_ready = stage_free && !mbist_mode;
   assign beat_take  = beat_valid && beat_ready;
@@ -188,19 +216,15 @@ module rpe_column
     if (beat_take) begin
       stage_pending_next = beat_used;
       pick_next          = lowest_set(beat_used);
-      pick_length_next   = select_length(lowest_set(beat_used), beat_run);
     end else if (drop_go) begin
       stage_pending_next = '0;
       pick_next          = '0;
-      pick_length_next   = pick_length;
     end else if (run_go) begin
       stage_pending_next = stage_pending & ~pick;
       pick_next          = pick_after;
-      pick_length_next   = select_length(pick_after, stage_run);
     end else begin
       stage_pending_next = stage_pending;
       pick_next          = pick;
-      pick_length_next   = pick_length;
     end
   end
 
@@ -224,8 +248,24 @@ module rpe_column
     end
   end
 
-  always_ff @(posedge clk) begin
-    pick_length <= pick_length_next;
+  // The length of the next pick loads on a beat or a run. Its source is
+  // chosen without store_sure, which arrives late: a beat can be taken
+  // together with a run only where that run empties the stage, and then the
+  // beat is taken as well.
+  assign length_load      = beat_take || run_go;
+  assign length_from_beat = beat_valid && !mbist_mode
+                            && ((!has_run && !stage_last) || drop_go || close_go || last_ok);
+
+  rpe_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (rst || length_load),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    pick_length <= length_from_beat ? select_length(lowest_set(beat_used), beat_run)
+                                    : select_length(pick_after, stage_run);
   end
 
   rpe_clock_gate u_stage_gate (
@@ -290,7 +330,6 @@ module rpe_column
   assign cache_low    = !cache_valid1 && !(cache_valid0 && read_pending);
   assign cache_high   = (cache_valid1 && !read_pending) || (cache_valid0 && !cache_valid1 && read_pending);
   assign pop_possible = cache_valid0 && !at_mark;
-  assign hot          = hot_count != '0;
   assign read_sure    = !sram_empty && (cache_low || (cache_high && pop_possible && hot));
 
   // The write stage waits while the last SRAM entry is in flight, so that
@@ -305,11 +344,23 @@ module rpe_column
 
   // A read that a pop would start is dropped when a write was already
   // decided. The cache then refills a cycle later.
-  assign read_go = !sram_empty && (cache_low || (cache_high && pop && !backlog_write));
+  assign read_base = !sram_empty && cache_low;
+  assign read_pop  = !sram_empty && cache_high && !backlog_write;
+  assign read_go   = read_base || (read_pop && pop);
 
   // Bypass into the cache when it has room after this cycle's pop
   assign bypass_push = bypass && run_go && (!cache_valid1 || pop);
   assign write_go    = run_go && !bypass_push;
+
+  // The pop comes late from the merge, so the next flags are prepared for
+  // both of its values and selected last.
+  assign read_go_pop     = read_base || read_pop;
+  assign write_go_pop    = run_go && !bypass;
+  assign write_go_hold   = run_go && !(bypass && !cache_valid1);
+  assign sram_empty_pop  = !write_go_pop && (read_go_pop ? sram_one : sram_empty);
+  assign sram_empty_hold = !write_go_hold && (read_base ? sram_one : sram_empty);
+  assign sram_full_pop   = !read_go_pop && (write_go_pop ? sram_one_short : sram_full);
+  assign sram_full_hold  = !read_base && (write_go_hold ? sram_one_short : sram_full);
 
   rpe_sram_256x64 u_sram (
     .clk        (clk),
@@ -337,21 +388,28 @@ module rpe_column
   assign sram_one_short = (write_ptr_inc[PTR_W-1] != read_ptr[PTR_W-1])
                           && (write_ptr_inc[PTR_W-2:0] == read_ptr[PTR_W-2:0]);
 
+  // hot is hot_count != 0, kept as a flag of its own
+  assign hot_next = pop || (hot_count > HOT_W'(1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr    <= '0;
-      read_ptr     <= '0;
-      read_pending <= 1'b0;
-      hot_count    <= '0;
-      sram_empty   <= 1'b1;
-      sram_full    <= 1'b0;
+      write_ptr         <= '0;
+      read_ptr          <= '0;
+      read_pending      <= 1'b0;
+      read_pending_data <= 1'b0;
+      hot_count         <= '0;
+      hot               <= 1'b0;
+      sram_empty        <= 1'b1;
+      sram_full         <= 1'b0;
     end else begin
-      write_ptr    <= write_go ? write_ptr_inc : write_ptr;
-      read_ptr     <= read_go ? read_ptr_inc : read_ptr;
-      read_pending <= read_go;
-      hot_count    <= pop ? HOT_W'(HOT_SPAN) : hot_count - HOT_W'(hot);
-      sram_empty   <= !write_go && (read_go ? sram_one : sram_empty);
-      sram_full    <= !read_go && (write_go ? sram_one_short : sram_full);
+      write_ptr         <= write_go ? write_ptr_inc : write_ptr;
+      read_ptr          <= read_go ? read_ptr_inc : read_ptr;
+      read_pending      <= read_go;
+      read_pending_data <= read_go;
+      hot_count         <= pop ? HOT_W'(HOT_SPAN) : hot_count - HOT_W'(hot);
+      hot               <= hot_next;
+      sram_empty        <= pop ? sram_empty_pop : sram_empty_hold;
+      sram_full         <= pop ? sram_full_pop : sram_full_hold;
     end
   end
 
@@ -361,9 +419,11 @@ module rpe_column
   // Head cache
   // ==========================================================================
 
-  // rd_out is used only in the cycle after a read
+  // rd_out is used only in the cycle after a read. The 64-bit selects are
+  // driven by copies of read_pending and cache_valid1, so that the control
+  // logic keeps a light load.
   assign cache_in_valid = read_pending || bypass_push;
-  assign cache_in       = read_pending ? sram_rdata : entry;
+  assign cache_in       = read_pending_data ? sram_rdata : entry;
 
   assign cache0_load = pop || (!cache_valid0 && cache_in_valid);
   assign cache1_load = cache_in_valid && (pop ? cache_valid1 : (cache_valid0 && !cache_valid1));
@@ -374,11 +434,13 @@ module rpe_column
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cache_valid0 <= 1'b0;
-      cache_valid1 <= 1'b0;
+      cache_valid0      <= 1'b0;
+      cache_valid1      <= 1'b0;
+      cache_valid1_data <= 1'b0;
     end else begin
-      cache_valid0 <= cache_valid0_next;
-      cache_valid1 <= cache_valid1_next;
+      cache_valid0      <= cache_valid0_next;
+      cache_valid1      <= cache_valid1_next;
+      cache_valid1_data <= cache_valid1_next;
     end
   end
 
@@ -398,7 +460,7 @@ module rpe_column
 
   // A full cache loads cache0 only on a pop, so the data select needs no pop
   always_ff @(posedge cache0_clk) begin
-    cache0 <= cache_valid1 ? cache1 : cache_in;
+    cache0 <= cache_valid1_data ? cache1 : cache_in;
   end
 
   always_ff @(posedge cache1_clk) begin
@@ -422,17 +484,27 @@ module rpe_column
   assign first_mark      = mark_seq[mark_head];
   assign second_mark     = mark_seq[mark_head + 1'b1];
 
+  // Sequence compares, from registers only. The new mark's value depends
+  // on run_go, which arrives late, so both of its values are compared.
+  assign push_seq_inc    = push_seq + 1'b1;
+  assign pop_at_first    = pop_seq == first_mark;
+  assign inc_at_first    = pop_seq_inc == first_mark;
+  assign pop_at_second   = pop_seq == second_mark;
+  assign pop_at_push     = pop_seq == push_seq;
+  assign pop_at_push_inc = pop_seq == push_seq_inc;
+  assign inc_at_push     = pop_seq_inc == push_seq;
+
+  assign pop_at_new = mark_push && (run_go ? pop_at_push_inc : pop_at_push);
+  assign inc_at_new = mark_push && (run_go ? pop_at_push : inc_at_push);
+
   // A column at its mark is never popped, so pop and mark_pop exclude each other
   always_comb begin
     if (mark_pop) begin
-      at_mark_next = (mark_count > (MARK_W+1)'(1)) ? (pop_seq == second_mark)
-                                                   : (mark_push && pop_seq == push_seq_next);
+      at_mark_next = (mark_count > (MARK_W+1)'(1)) ? pop_at_second : pop_at_new;
     end else if (pop) begin
-      at_mark_next = (mark_count != '0) ? (pop_seq_inc == first_mark)
-                                        : (mark_push && pop_seq_inc == push_seq_next);
+      at_mark_next = (mark_count != '0) ? inc_at_first : inc_at_new;
     end else begin
-      at_mark_next = (mark_count != '0) ? (pop_seq == first_mark)
-                                        : (mark_push && pop_seq == push_seq_next);
+      at_mark_next = (mark_count != '0) ? pop_at_first : pop_at_new;
     end
   end
 

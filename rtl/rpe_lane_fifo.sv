@@ -39,9 +39,8 @@ module rpe_lane_fifo
   logic [DEPTH-1:0]   write_ptr_two;
   logic [DEPTH-1:0]   read_ptr;
   logic [DEPTH:1]     level;
-  logic [DEPTH:0]     level_kept;
-  logic [DEPTH:1]     level_one;
-  logic [DEPTH:1]     level_two;
+  logic [DEPTH:1]     level_pop;
+  logic [DEPTH:1]     level_hold;
   word_t [DEPTH-1:0]  entries;
   word_t              head;
 
@@ -87,14 +86,23 @@ module rpe_lane_fifo
   // Pointers and fill level
   // ==========================================================================
 
-  // level[i] is set while the FIFO holds at least i beats, and
-  // level_kept[i] while it does so after this cycle's pop.
-  assign level_kept = pop ? {1'b0, level} : {level, 1'b1};
-  assign level_one  = level_kept[DEPTH-1:0];
-  assign level_two  = {level_kept[DEPTH-2:0], 1'b1};
+  // level[i] is set while the FIFO holds at least i beats. The broadcast
+  // arrives late in the cycle and the pop later still, so the next level
+  // is prepared for both values of the pop and selected last.
+  function automatic logic [DEPTH:1] level_after(input logic [DEPTH:0] kept,
+                                                 input logic           first,
+                                                 input logic           second);
+    if (first && second) begin
+      level_after = {kept[DEPTH-2:0], 1'b1};
+    end else if (first || second) begin
+      level_after = kept[DEPTH-1:0];
+    end else begin
+      level_after = kept[DEPTH:1];
+    end
+  endfunction
 
-  // The broadcast arrives late in the cycle, so write0 and write1 only
-  // select among values prepared from registers.
+  assign level_pop  = level_after({1'b0, level}, write0, write1);
+  assign level_hold = level_after({level, 1'b1}, write0, write1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,11 +113,10 @@ module rpe_lane_fifo
     end else begin
       if (write0) begin
         write_ptr <= write1 ? write_ptr_two : write_ptr_one;
-        level     <= write1 ? level_two : level_one;
       end else begin
         write_ptr <= write1 ? write_ptr_one : write_ptr;
-        level     <= write1 ? level_one : level_kept[DEPTH:1];
       end
+      level <= pop ? level_pop : level_hold;
       if (pop) begin
         read_ptr <= {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
       end

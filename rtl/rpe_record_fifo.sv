@@ -83,6 +83,19 @@ module rpe_record_fifo
   logic [MARK_W-1:0]     mark_read;
   logic [MARK_W:0]       mark_count;
   logic                  at_mark_next;
+  logic [SEQUENCE_W-1:0] write_seq_inc;
+  logic [SEQUENCE_W-1:0] read_seq_inc;
+  logic [SEQUENCE_W-1:0] first_mark;
+  logic [SEQUENCE_W-1:0] second_mark;
+  logic                  read_at_first;
+  logic                  inc_at_first;
+  logic                  read_at_second;
+  logic                  read_at_write;
+  logic                  read_at_write_inc;
+  logic                  inc_at_write;
+  logic                  read_at_push;
+  logic                  pop_at_push;
+  logic                  count_one;
 
   // ==========================================================================
   // SRAM port
@@ -110,7 +123,9 @@ module rpe_record_fifo
   assign sram_wd   = push_data;
 
   // sram_empty is kept in a flip-flop beside the count, because it leads
-  // the bypass and read decisions in front of the SRAM inputs.
+  // the bypass and read decisions in front of the SRAM inputs. Its next
+  // value is selected by write and read, which never come together.
+  assign count_one = count == COUNT_W'(1);
   always_comb begin
     count_next = count;
     if (write && !read) begin
@@ -136,7 +151,7 @@ module rpe_record_fifo
         read_addr <= read_addr + 1'b1;
       end
       count      <= count_next;
-      sram_empty <= (count_next == '0);
+      sram_empty <= !write && (read ? count_one : sram_empty);
     end
   end
 
@@ -232,14 +247,31 @@ module rpe_record_fifo
 
   // at_mark is registered so that the egress pop and the SRAM read behind it
   // start from a flip-flop. The egress never pops a record and a mark in the
-  // same cycle.
+  // same cycle. Push and pop arrive late, so the sequences are compared
+  // from registers for each of their values, and push and pop select last.
+  assign write_seq_inc     = write_seq + 1'b1;
+  assign read_seq_inc      = read_seq + 1'b1;
+  assign first_mark        = mark_seq[mark_read];
+  assign second_mark       = mark_seq[mark_read + 1'b1];
+  assign read_at_first     = first_mark == read_seq;
+  assign inc_at_first      = first_mark == read_seq_inc;
+  assign read_at_second    = second_mark == read_seq;
+  assign read_at_write     = write_seq == read_seq;
+  assign read_at_write_inc = write_seq_inc == read_seq;
+  assign inc_at_write      = write_seq == read_seq_inc;
+
+  // push_seq against read_seq, and against pop_seq
+  assign read_at_push = push ? read_at_write_inc : read_at_write;
+  assign pop_at_push  = pop ? (push ? read_at_write : inc_at_write)
+                            : read_at_push;
+
   always_comb begin
     if (mark_pop) begin
-      at_mark_next = (mark_count > (MARK_W+1)'(1)) ? (mark_seq[mark_read + 1'b1] == read_seq)
-                                                 : (mark_push && push_seq == read_seq);
+      at_mark_next = (mark_count > (MARK_W+1)'(1)) ? read_at_second
+                                                 : (mark_push && read_at_push);
     end else begin
-      at_mark_next = (mark_count != '0) ? (mark_seq[mark_read] == pop_seq)
-                                        : (mark_push && push_seq == pop_seq);
+      at_mark_next = (mark_count != '0) ? (pop ? inc_at_first : read_at_first)
+                                        : (mark_push && pop_at_push);
     end
   end
 
