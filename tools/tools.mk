@@ -111,3 +111,4 @@ synth-modules:
 
 include tools/equiv.mk
 include tools/sim.mk
+include tools/scan.mk
