@@ -86,6 +86,16 @@ set_input_delay  {*}$clk_reference -min 0                           $other_input
 set_output_delay {*}$clk_reference -max [expr {0.45 * $clk_period}] $other_outputs
 set_output_delay {*}$clk_reference -min 0                           $other_outputs
 
+# Chain 0 starts with the ring flip-flops, so scan_in[0] is timed against
+# ring_clk and the other scan inputs against clk. Every chain ends on clk.
+set ring_scan_in [get_ports {scan_in[0]}]
+set clk_scan_in  {}
+foreach port [get_ports scan_in] {
+  if {[get_full_name $port] ne {scan_in[0]}} {
+    lappend clk_scan_in $port
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

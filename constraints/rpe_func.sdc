@@ -29,8 +29,10 @@ source [file join [file dirname [info script]] rpe_common.sdc]
 
 # The chains are idle in this mode, so their ports take the budget of every
 # other port.
-set_input_delay  {*}$clk_reference -max [expr {0.40 * $clk_period}] [get_ports scan_in]
-set_input_delay  {*}$clk_reference -min 0                           [get_ports scan_in]
+set_input_delay  {*}$ring_reference -max [expr {0.40 * $ring_period}] $ring_scan_in
+set_input_delay  {*}$ring_reference -min 0                            $ring_scan_in
+set_input_delay  {*}$clk_reference  -max [expr {0.40 * $clk_period}]  $clk_scan_in
+set_input_delay  {*}$clk_reference  -min 0                            $clk_scan_in
 set_output_delay {*}$clk_reference -max [expr {0.45 * $clk_period}] [get_ports scan_out]
 set_output_delay {*}$clk_reference -min 0                           [get_ports scan_out]
 

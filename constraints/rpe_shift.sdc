@@ -31,7 +31,9 @@ source [file join [file dirname [info script]] rpe_common.sdc]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$clk_reference -max [expr {0.50 * $clk_period}] [get_ports scan_in]
-set_input_delay  {*}$clk_reference -min 0                           [get_ports scan_in]
+set_input_delay  {*}$ring_reference -max [expr {0.50 * $ring_period}] $ring_scan_in
+set_input_delay  {*}$ring_reference -min 0                            $ring_scan_in
+set_input_delay  {*}$clk_reference  -max [expr {0.50 * $clk_period}]  $clk_scan_in
+set_input_delay  {*}$clk_reference  -min 0                            $clk_scan_in
 set_output_delay {*}$clk_reference -max [expr {0.50 * $clk_period}] [get_ports scan_out]
 set_output_delay {*}$clk_reference -min 0                           [get_ports scan_out]
