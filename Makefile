@@ -58,7 +58,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/p
 PLACE_INPUTS     = $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
                    $(SDC_FUNC) $(SDC_MBIST) $(SDC_COMMON) $(PNR_DIR)/floorplan.stamp
 PICTURE_INPUTS   = $(COMMON_INPUTS) flow/picture.tcl $(PNR_DIR)/place.stamp
-CTS_INPUTS       = $(COMMON_INPUTS) flow/cts.tcl flow/timing_scenes.tcl $(SDCS) \
+CTS_INPUTS       = $(COMMON_INPUTS) flow/cts.tcl flow/scan_restitch.tcl flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/place.stamp
 GRT_INPUTS       = $(COMMON_INPUTS) flow/grt.tcl flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/cts.stamp

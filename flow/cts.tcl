@@ -391,6 +391,12 @@ puts $report [format "%-9s %9d %8.1f %8.1f %5d %8.1f %8.1f" ring_clk \
 close $report
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -402,6 +408,16 @@ set ::clock_tree_built 1
 read_mode_constraints $modes
 estimate_parasitics -placement
 report_scene_slack $modes $reports_dir/3_cts_tree_slack.rpt
+
+# Each scan input drives its chain head through a buffer of its own, so that
+# hold repair can pad the path behind the port. The port net alone was left
+# unrepaired, 80 ps short at SS in shift.
+foreach port [get_ports scan_in] {
+  set name [get_full_name $port]
+  regexp {\[(\d+)\]} $name -> index
+  insert_buffer -net [get_nets $name] -buffer_cell $scan_input_buffer \
+    -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
+}
 
 repair_timing -setup -setup_margin $cts_setup_margin
 

@@ -35,6 +35,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+
+# Func holds mbist_mode low by case analysis, so the BIST logic carries no
+# slew there. The design rules are repaired once more under the mbist
+# constraints: a staging collar's fail logic was left with a 785 ps slew.
+set_mode mbist
+read_sdc $sdc_mbist
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 # New buffers, latches and repairs need their supply pins joined.

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 
 set design_top          rpe_top
-set thread_count        8
+# LAYOUT_THREADS lets runs side by side share the machine.
+set thread_count        [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 set results_dir         $::env(RESULTS_DIR)
 set reports_dir         $::env(REPORTS_DIR)
 set netlist_file        $::env(NETLIST)
@@ -103,6 +104,7 @@ set port_spread_limit   30
 set cts_setup_margin    0
 set cts_hold_margin     0
 set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
+set scan_input_buffer   BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Routing layers
