@@ -24,7 +24,7 @@ GDS_NO_CELLS ?= fakeram.*
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all ci check-timing flow floorplan place cts route finish gds clock-check \
+.PHONY: all ci signoff check-timing flow floorplan place cts route finish gds clock-check \
         check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
 all: place
@@ -202,5 +202,11 @@ check-timing: $(RESULTS_DIR)/6_final.odb
 ci:
 	bash scripts/ci.sh
 
+# Every result from the sources, the whole sign-off run and the own checks
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(PNR_DIR)
+
+include flow/views.mk

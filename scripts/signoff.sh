@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh: full rebuild, sign-off run and own checks
+# ----------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff/rpe}
+logs=build/signoff_logs
+mkdir -p "$logs"
+
+passed=0
+open=0
+failed=0
+summary=()
+
+# A step that fails counts as open when signoff/pending lists its key.
+step() {
+  local name=$1
+  local key=$2
+  shift 2
+  local start=$SECONDS
+  echo "---- $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    summary+=("PASS $name")
+  elif [ -n "$key" ] && grep -q "^$key " signoff/pending; then
+    open=$((open + 1))
+    summary+=("OPEN $name (signoff/pending: $key)")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL $name")
+    tail -n 25 "$logs/$name.log"
+  fi
+  echo "${summary[-1]} ($((SECONDS - start)) s)"
+}
+
+# ----------------------------------------------------------------------------
+# Rebuild
+# ----------------------------------------------------------------------------
+
+step synth       ""                make synth
+step flow        ""                make flow
+step views       ""                make views
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step clock       clock_port_spread make clock-check
+step floorplan   ""                make check-floorplan
+step timing      ""                make check-timing
+step scan        scan_shift        make scan-check
+step scan_cut    ""                make scan-check-cut
+step reset       reset_unknown     make reset-check
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# SIGNOFF OPEN exits 0, with every failed item listed in signoff/pending.
+step signoff     ""                signoff run signoff/rpe.toml --out "$out" ${SIGNOFF_ARGS:-}
+tail -n 1 "$logs/signoff.log"
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ]
