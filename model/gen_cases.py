@@ -114,6 +114,12 @@ def staggered_script(segments, rng, flip=True, start_bits=0xF, longest=6):
     return script
 
 
+def burst_script(segments):
+    # Runs that end in segment i start anew in segment i + 1
+    ends = (0b0001, 0b0001, 0b0101, 0b0010, 0b0010, 0b1010)
+    return [(1, 0xF, 0xF if index == 0 else ends[(index - 1) % len(ends)]) for index in range(segments)]
+
+
 def split_total(total, parts, rng, longest=MAX_LENGTH):
     if total == 0:
         return []
@@ -320,6 +326,14 @@ def case_workload():
         columns = script_columns(configs[lane], script, rng)
         phase_c[lane] = [make_batch(lane, columns, lane_ports(lane))]
     beats += start_phase(schedule(phase_c))
+
+    # Phase D: columns 0 and 1 end runs in bursts of three segments, each in
+    # half of the segments, all values in range
+    phase_d = {}
+    for lane in range(LANES):
+        columns = script_columns(configs[lane], burst_script(2400), rng)
+        phase_d[lane] = [make_batch(lane, columns, lane_ports(lane))]
+    beats += start_phase(schedule(phase_d))
     return configs, beats, {}
 
 
@@ -437,14 +451,26 @@ def case_overflow():
     configs = [random_config(rng) for _ in range(LANES)]
     lanes = {lane: [] for lane in range(LANES)}
 
-    # 65,538 runs of 65,535 rows on column 0; the others end at 65,535 rows
-    columns = [[(rng.getrandbits(32), MAX_LENGTH) for _ in range(65538)]]
+    # 65,538 runs of 65,535 rows on column 0, then seven short runs that are
+    # dropped, two in the clipped run's beat; the others end at 65,535 rows
+    columns = [[(rng.getrandbits(32), MAX_LENGTH) for _ in range(65538)] + [(0x0BADF00D, 3)] * 7]
     columns += [[(rng.getrandbits(32), MAX_LENGTH)] for _ in range(COLUMNS - 1)]
     lanes[0].append(make_batch(0, columns, [0, 1, 1, 1]))
 
     for lane in range(LANES):
         lanes[lane] += [random_batch(lane, configs[lane], rng, total=rng.randint(1, 300)) for _ in range(2)]
-    return configs, schedule(lanes), {"mismatch": [0], "overflow": [0]}
+    beats = schedule(lanes)
+
+    # Lane 0's next batch waits for the egress to drain, so that no beat
+    # stands behind the last dropped runs of column 0
+    closed = 0
+    for beat in beats:
+        if beat.lane == 0 and closed == COLUMNS:
+            beat.pause = True
+            break
+        if beat.lane == 0 and beat.last:
+            closed += 1
+    return configs, beats, {"mismatch": [0], "overflow": [0]}
 
 
 def case_hot_column():
@@ -525,6 +551,37 @@ def case_update():
     return configs, schedule(lanes), {}, configs_b
 
 
+def case_marks():
+    rng = random.Random(1001)
+    configs = [wide_config(lane) for lane in range(LANES)]
+    lanes = {}
+    for lane in range(LANES):
+        # One output run per segment, so that the short batches after it
+        # meet the record count past 256
+        script = staggered_script(270 + 10 * lane, rng)
+        lanes[lane] = [make_batch(lane, script_columns(configs[lane], script, rng), lane_ports(lane))]
+        lanes[lane] += short_batches(lane, configs[lane], 30, 6, rng)
+    beats = schedule(lanes)
+
+    # Each lane alone in turn, so that it takes every egress credit and holds
+    # several batch ends while m_tready is low
+    for lane in range(LANES):
+        beats += start_phase(schedule({lane: short_batches(lane, configs[lane], 150, 3, rng)}))
+    return configs, beats, {}
+
+
+def short_batches(lane, config, count, longest, rng):
+    # Zero-row batches among short ones, often two in a row
+    batches = []
+    for _ in range(count):
+        if rng.random() < 0.45:
+            batches.append(make_batch(lane, [[], [], [], []], random_ports(rng), rng))
+        else:
+            script = staggered_script(rng.randint(1, longest), rng)
+            batches.append(make_batch(lane, script_columns(config, script, rng), random_ports(rng), rng, 0.1))
+    return batches
+
+
 def case_small(seed):
     rng = random.Random(seed)
     configs = [random_config(rng) for _ in range(LANES)]
@@ -546,6 +603,7 @@ CASE_LIST = [
     ("update",     case_update),
     ("resets",     lambda: case_small(901)),
     ("ring",       lambda: case_small(902)),
+    ("marks",      case_marks),
 ]
 
 
@@ -673,12 +731,19 @@ The cases and their sizes are listed below.
 
 {table}
 
-In the workload case the pause flag marks the first beat of the merge phase and
-of the egress phase. The phases run on one configuration. The ingress phase sends
+In the workload case the pause flag marks the first beat of the merge, egress
+and burst phases. The phases run on one configuration. The ingress phase sends
 beat i to lane i mod 6 and column (i div 6) mod 4, five aligned runs per beat. The
 merge phase staggers run ends so that each segment pops one column. The egress
 phase flips one column in or out of range per segment, which alternates the
-filter bit on every lane.
+filter bit on every lane. The burst phase ends runs of column 0 in three segments
+in a row and of column 1 in the next three, so that each column takes part in
+half of the segments.
+
+The marks case sends each lane one batch of 270 to 320 segments, each its own
+output run, then 30 batches that are either zero-row or of one to six segments.
+Six more phases follow, each with one lane alone and 150 such batches of one to
+three segments.
 
 In the egress case the pause flag separates four phases: lanes 0, 2 and 4 with
 the filter alternating every segment, every lane with output runs only, lane 5

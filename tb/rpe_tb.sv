@@ -30,6 +30,14 @@ module rpe_tb;
   localparam int  STALL_LIMIT    = 20000;
   localparam int  IDLE_RING_WAIT = 60;
   localparam real RING_PERIOD_NS = 10.0;
+  localparam int  ORDER_BEATS    = 80;
+  localparam int  MARK_BURSTS    = 4;
+  localparam int  MARK_FLOW      = 40;
+  localparam int  STILL_CYCLES   = 100;
+
+  // One segment per lane and cycle inside the envelope, less 1% for the
+  // edges of the measuring window
+  localparam real SEGMENT_FLOOR  = 0.99;
 
   // ----------------------------------------------------------------------------
   // Ports of the block
@@ -349,6 +357,7 @@ module rpe_tb;
   bit           pause_served;
   int           phase;
   longint       beats_accepted;
+  bit           order_break;
 
   // Delivery rules
   longint col_rows  [LANES][COLUMNS];
@@ -676,7 +685,7 @@ module rpe_tb;
     first = source.pop_front();
     pause_served = 1'b0;
     if (first[247]) phase++;
-    problem = rule_problem(first);
+    problem = order_break ? "" : rule_problem(first);
     if (problem != "") begin
       fail(problem);
       return;
@@ -1625,7 +1634,7 @@ module rpe_tb;
   // little for that, the column storage absorbed the surplus and the whole
   // phase is used instead, from its first accepted beat to its last egress
   // beat.
-  task automatic figure_segments(input int which, input string name);
+  task automatic figure_segments(input int which, input string name, output real value);
     int     first;
     int     last;
     int     first_stall;
@@ -1656,13 +1665,15 @@ module rpe_tb;
       segments = log_segs[last_stall] - log_segs[first_stall];
       note($sformatf("window %s: log cycles %0d to %0d, %0d cycles from the first to the last in which a beat waited (%0d such cycles)",
                      name, first_stall + 1, last_stall, last_stall - first_stall, stalls));
-      note($sformatf("FIGURE %s %0.3f", name, real'(segments) / real'((last_stall - first_stall) * LANES)));
+      value = real'(segments) / real'((last_stall - first_stall) * LANES);
+      note($sformatf("FIGURE %s %0.3f", name, value));
       note($sformatf("%s over the whole phase, log cycles %0d to %0d: %0.3f", name, first, egress_last, average));
       return;
     end
     note($sformatf("window %s: log cycles %0d to %0d, from the phase's first accepted beat to its last egress beat; beats waited in %0d cycles only, too few for a back-pressured window",
                    name, first, egress_last, stalls));
-    note($sformatf("FIGURE %s %0.3f", name, average));
+    value = average;
+    note($sformatf("FIGURE %s %0.3f", name, value));
   endtask
 
   // Records per cycle from 25% to 75% of the phase's records
@@ -1771,6 +1782,35 @@ module rpe_tb;
     run_case(name);
   endtask
 
+  // The marks case follows the batches case. Each of its later phases holds
+  // one lane alone. m_tready is held low until neither side moves, so that
+  // several batch ends wait behind the egress, and is then released briefly.
+  task automatic test_batches();
+    logic [79:0] status;
+    test_traffic("batches", 10, 1, 1'b1);
+    if (failed) return;
+
+    load_case("marks");
+    if (failed) return;
+    configure(0);
+    clear_sticky();
+    set_ready(1, 60, 0, 0, 1, 1);
+    queue_case(1'b0);
+    for (int part = 1; part <= LANES && !failed; part++) begin
+      while (phase < part && !failed) @(posedge clk);
+      for (int burst = 0; burst < MARK_BURSTS && !failed; burst++) begin
+        set_ready(1, 0, 0, 0, 1, 1);
+        while (cycle - progress_cycle < STILL_CYCLES && !failed) @(posedge clk);
+        set_ready(0, 100, 0, 0, 1, 1);
+        wait_cycles(MARK_FLOW);
+      end
+    end
+    wait_drained("marks");
+    if (failed) return;
+    capture_status(status);
+    check_status(status, sticky_at_capture, "marks");
+  endtask
+
   task automatic test_errors();
     logic [79:0] status;
     test_traffic("errors", 5, 1, 1'b1);
@@ -1780,9 +1820,60 @@ module rpe_tb;
     if (failed) return;
     set_ready(0, 100, 0, 0, 1, 1);
     run_case("overflow");
+    if (failed) return;
+    test_order_error(2);
+  endtask
+
+  // Column 0 of one lane sent alone, against the row-order rule, until its
+  // storage is full and the ports stop. The error is read back, and a core
+  // reset brings every lane back.
+  task automatic test_order_error(input int lane);
+    logic [79:0]  status;
+    logic [79:0]  expected;
+    logic [255:0] beat;
+
+    clear_sticky();
+    order_break = 1'b1;
+    set_traffic(0, 1'b0, 0, 0);
+    for (int i = 0; i < ORDER_BEATS; i++) begin
+      beat = random_wide();
+      beat[255:240] = '0;
+      for (int k = 0; k < RUNS; k++) beat[RUN_W*k +: LENGTH_W] = 16'd1;
+      beat[244:240] = {lane[2:0], 2'd0};
+      source.push_back(beat);
+    end
+    traffic_on = 1'b1;
+    while (cycle - progress_cycle < STILL_CYCLES && !failed) @(posedge clk);
+    if (source.size() == 0)
+      fail($sformatf("order error: all %0d beats for one column were taken", ORDER_BEATS));
+    if (s0_tready !== 1'b0) fail("order error: tready high with a full column and an empty one");
+    source.delete();
+
+    ring_commands.push_back('{op: RING_CAPTURE, data: 8'h00, rotate: 1'b0});
+    wait_ring_idle(IDLE_RING_WAIT, "capture after the order error");
+    read_status(status);
+    note($sformatf("status after the order error: %h", status));
+    expected = '0;
+    expected[ST_ORDER + lane] = 1'b1;
+    if (status[64:46] !== expected[64:46])
+      fail($sformatf("order error: error bits 64:46 are %h, expected %h", status[64:46], expected[64:46]));
+    if (status[ST_IDLE + lane] !== 1'b0) fail("order error: the stopped lane reads as idle");
+    if (failed) return;
+
+    request_core_reset(CORE_RESET_MIN);
+    wait_core_flushed();
+    order_break = 1'b0;
+    issue_update();
+    wait_core_released();
+    wait_ring_idle(IDLE_RING_WAIT, "update after the order error");
+    probe_lanes("traffic after the order error");
+    capture_status(status);
+    check_status(status, '0, "after the order error and a core reset");
   endtask
 
   task automatic test_workload();
+    real merge_rate;
+    real burst_rate;
     power_up(1'b0);
     set_traffic(0, 1'b1, 0, 0);
     set_ready(0, 100, 0, 0, 1, 1);
@@ -1795,18 +1886,23 @@ module rpe_tb;
     wait_drained("workload");
     log_on = 1'b0;
     if (failed) return;
-    if (phase != 2) begin
-      fail($sformatf("workload: %0d phases, expected 3", phase + 1));
+    if (phase != 3) begin
+      fail($sformatf("workload: %0d phases, expected 4", phase + 1));
       return;
     end
     figure_ingress(0);
     if (seg_total != longint'(case_meta[3]))
       fail($sformatf("workload: %0d segments formed from the accepted runs, the case counts %0d", seg_total, case_meta[3]));
-    figure_segments(1, "segments_per_lane_cycle");
+    figure_segments(1, "segments_per_lane_cycle", merge_rate);
     figure_egress(2);
+    figure_segments(3, "burst_segments_per_lane_cycle", burst_rate);
+    if (merge_rate < SEGMENT_FLOOR || burst_rate < SEGMENT_FLOOR)
+      fail($sformatf("workload: %0.3f and %0.3f segments per lane and cycle inside the envelope, floor %0.2f",
+                     merge_rate, burst_rate, SEGMENT_FLOOR));
   endtask
 
   task automatic test_hot_column();
+    real rate;
     power_up(1'b0);
     set_traffic(0, 1'b1, 0, 0);
     set_ready(0, 100, 0, 0, 1, 1);
@@ -1819,7 +1915,7 @@ module rpe_tb;
     wait_drained("hot_column");
     log_on = 1'b0;
     if (failed) return;
-    figure_segments(0, "hot_column_segments_per_lane_cycle");
+    figure_segments(0, "hot_column_segments_per_lane_cycle", rate);
   endtask
 
   task automatic test_credit();
@@ -2234,6 +2330,7 @@ module rpe_tb;
     pause_served = 1'b0;
     phase = 0;
     beats_accepted = 0;
+    order_break = 1'b0;
     seg_total = 0;
     sticky_at_capture = '0;
     flush_streams();
@@ -2304,7 +2401,7 @@ module rpe_tb;
     case (test_name)
       "workload":    test_workload();
       "random":      test_traffic($sformatf("random_%0d", seed), 20, 1, 1'b0);
-      "batches":     test_traffic("batches", 10, 1, 1'b1);
+      "batches":     test_batches();
       "errors":      test_errors();
       "egress":      test_traffic("egress", 0, 2, 1'b1);
       "hot_column":  test_hot_column();
