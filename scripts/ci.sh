@@ -35,7 +35,7 @@ step() {
 
 step model       python3 model/test_model.py
 step cases       bash -c 'python3 model/gen_cases.py > build/ci/gen.txt && git diff --quiet --exit-code tests/cases'
-step signoff_rtl signoff run signoff/rpe.toml --only lock,design,bench,mutants --out build/ci/signoff_rtl
+step signoff_rtl signoff run signoff/rpe.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rtl
 
 # ----------------------------------------------------------------------------
 # Flow at full size

@@ -52,3 +52,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "DLLx1 lockup latch between the ring_clk and clk parts of scan chain 0, added by the flow"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s0_tdata[240]", "s0_tdata[241]", "s0_tdata[242]", "s0_tdata[243]",
+  "s0_tdata[244]", "s0_tdata[245]", "s0_tdata[246]", "s0_tdata[247]",
+  "s0_tdata[248]", "s0_tdata[249]", "s0_tdata[250]", "s0_tdata[251]",
+  "s0_tdata[252]", "s0_tdata[253]", "s0_tdata[254]", "s0_tdata[255]",
+  "s1_tdata[240]", "s1_tdata[241]", "s1_tdata[242]", "s1_tdata[243]",
+  "s1_tdata[244]", "s1_tdata[245]", "s1_tdata[246]", "s1_tdata[247]",
+  "s1_tdata[248]", "s1_tdata[249]", "s1_tdata[250]", "s1_tdata[251]",
+  "s1_tdata[252]", "s1_tdata[253]", "s1_tdata[254]", "s1_tdata[255]",
+]
+reason = "bits 255 to 240 of an ingress beat are reserved and not read"
