@@ -262,32 +262,34 @@ module at the first synthesis, and this table is then corrected to the
 measured count with no padding and no cut in function.
 
 ========================================  ==================  ====================================
-Item                                      Planned             Measured
+Item                                      Planned             Measured at RTL freeze
 ========================================  ==================  ====================================
 fakeram_256x64                            30                  30, fixed by the structure
 fakeram7_128x64                           6                   6, fixed by the structure
 fakeram7_64x256                           2                   2, fixed by the structure
-Flip-flops, six lanes                     about 31,860        31,800 (5,300 a lane)
-Flip-flops, fixed part                    about 4,080         4,030
-Standard cells, whole block               under 100,000       108,582
-Standard-cell area after the scan swap    about 21,000 um2    about 20,600 um2
+Flip-flops, whole block                   about 35,900        36,567
+Standard cells, whole block               under 100,000       107,680
+Standard-cell area after the scan swap    about 21,000 um2    20,598 um2
 ========================================  ==================  ====================================
 
-The measured figures come from the synthesis at commit fd65e1e (input FIFO of
-five beats), whose report gives 108,582 cells with 35,827 flip-flops and
-38 macros. Per module, at the first synthesis of the whole block, a column
-took about 1,920 cells, a lane about 18,000, the egress packer about 5,900
-and the ring about 5,700.
+The measured figures come from the synthesis of the frozen RTL (commit
+f489f1d, section 10), whose report gives 107,680 cells with 36,567
+flip-flops and 38 macros, and from the floorplan report of runs/ run 15.
+Per module, at the first synthesis of the whole block, a column took about
+1,920 cells, a lane about 18,000, the egress packer about 5,900 and the ring
+about 5,700.
 
 The block was planned under 100,000 cells, and sign-off fits 110,000. The
-measured 108,582 is under the latter, so the lane count stays at 6. The
+measured 107,680 is under the latter, so the lane count stays at 6. The
 12,000-cell budget of a lane is missed by about half, because every flip-flop
 of the fixed storage costs about three cells in this library (the QN-only
-flip-flop, its inverter and its load logic).
+flip-flop, its inverter and its load logic). Synthesis at medium effort gave
+110,337 cells for the same RTL, so the high effort of the synthesis script
+is part of the fit.
 
 The area after the scan swap counts every flip-flop as SDFHx1 (0.3645 um2
-against 0.2916 um2 for DFFHQNx1). The figure in the table is the floorplan
-report of the first placement run (runs/, run 2).
+against 0.2916 um2 for DFFHQNx1), except the 12 synchronizer flip-flops that
+stay out of the chains.
 
 5  Clocks, resets and modes
 ===========================
@@ -409,33 +411,38 @@ macros' halos, so no row is left in it.
 6.2  Macros
 -----------
 
-Macros hang from the north edge of the core with 2.0 um between macros of a
-stack and 2.0 um below the north edge. Pins of all three macro types lie on
-M4 along the west edge in R0, so MY turns them east. The placement is given
-below, with x from the west edge of the lane column (x_L = 52.0 + 63.0 L um)
-and y of the lower edge from the core's north edge at H.
+Macros hang from the north edge of the core on the 2.16 um placement grid,
+so that the M4 pins of both orientations land on tracks. Each macro's lower
+edge is snapped down to the grid, which leaves 1.2 um between the 42 um
+macros of a west stack. The east stack is 20 um shorter, and its macros
+stand at least two halos (4.32 um) apart, so that the router reaches the
+pins at the top edge of the selection queue. Pins of all three macro types
+lie on M4 along the west edge in R0, so MY turns them east. The placement of
+runs/ run 15 is given below, with x from the west edge of the core, the
+lane column at x_L = 48.0 + 64.31 L um, and y of the lower edge from the
+core's north edge at H.
 
 =====================================  ==============  ======  ================  ==============
 Macro                                  Type            Orient  x (um)            y (um)
 =====================================  ==============  ======  ================  ==============
-Column 0 storage of lane L             256 x 64        MY      x_L + 1.0         H - 44.0
-Column 1 storage of lane L             256 x 64        MY      x_L + 1.0         H - 88.0
-Column 2 storage of lane L             256 x 64        MY      x_L + 1.0         H - 132.0
-Column 3 storage of lane L             256 x 64        R0      x_L + 45.28       H - 44.0
-Output-run FIFO of lane L              256 x 64        R0      x_L + 45.28       H - 88.0
-Selection queue of lane L              128 x 64        R0      x_L + 45.28       H - 111.6
-Staging bank 0                         64 x 256        MY      1.0               H - 48.8
-Staging bank 1                         64 x 256        MY      1.0               H - 97.6
+Column 0 storage of lane L             256 x 64        MY      x_L + 2.17        H - 43.2
+Column 1 storage of lane L             256 x 64        MY      x_L + 2.17        H - 86.4
+Column 2 storage of lane L             256 x 64        MY      x_L + 2.17        H - 129.6
+Column 3 storage of lane L             256 x 64        R0      x_L + 45.42       H - 43.2
+Output-run FIFO of lane L              256 x 64        R0      x_L + 45.42       H - 90.72
+Selection queue of lane L              128 x 64        R0      x_L + 45.42       H - 116.64
+Staging bank 0                         64 x 256        MY      0.0               H - 47.52
+Staging bank 1                         64 x 256        MY      0.0               H - 95.04
 =====================================  ==============  ======  ================  ==============
 
 Macros stay in R0 and MY, so their M4 pins keep their direction. Every macro
-has a halo of 2.0 um on each side, where rows are cut and no cell is placed.
-The pins of both stacks of a lane face its channel (x_L + 19.72 to
-x_L + 43.28 um, 23.56 um of rows), which holds the lane logic and the input
-FIFO. The egress logic stands in 14.75 um of rows east of the staging banks,
-more than the 14 um under which a row beside a macro gets no tap cell.
-Positions are snapped to the row and site grid (0.27 um by 0.054 um) by the
-floorplan script, which finds the macros by their instance paths.
+has a halo of 2.16 um on each side, where no cell is placed. The pins of
+both stacks of a lane face its channel (x_L + 18.89 to x_L + 45.42 um, 26.5
+um between the macros and 22.2 um of rows inside the halos), which holds the
+lane logic and the input FIFO. The egress logic stands below the staging
+banks and in the 12.6 um of rows between them and the west stack of lane 0.
+The floorplan script finds the macros by their instance
+paths.
 
 6.3  South strip and routing
 ----------------------------
@@ -616,15 +623,19 @@ ends the test clears them.
 
 Every flip-flop except the synchronizers is replaced by SDFHx1 after the
 floorplan and stitched by location into 16 chains after global placement,
-from ``scan_in[k]`` to ``scan_out[k]``. Chains are balanced within 5%, about
-2,360 flip-flops each at the planned count. They are grouped by clock domain
-first. The ring's flip-flops (about 1,925) fill most of one chain, which is
-topped up with ``clk`` flip-flops, so no chain crosses between the domains
-more than once. Each crossing passes through a DLLx1 lockup latch. In
-``shift`` both clocks are driven in phase at 10 ns and declared synchronous,
-so the lockup paths are timed. No chain ends on a synchronizer's first
-stage, and each chain ends on a flip-flop with a reset, so ``scan_out`` is
-known after reset. The data ports toggle during shift, and the data mover ignores them.
+from ``scan_in[k]`` to ``scan_out[k]``. Chains are balanced within 5%. They
+are grouped by clock domain first. The ring's flip-flops (1,914) fill most
+of chain 0, which is topped up with ``clk`` flip-flops, so no chain crosses
+between the domains more than once. The crossing passes through a DLLx1
+lockup latch. Once the clock trees stand, the flip-flops of each domain are
+regrouped by the clock leaf net that drives them and the chains are stitched
+again with the same ends, lengths and latch, so that neighbours in a chain
+share a leaf and need no hold padding in shift. In ``shift`` both clocks are
+driven in phase at 10 ns and declared synchronous, so the lockup paths are
+timed. ``scan_in[0]`` is timed against ``ring_clk`` and the other scan
+ports against ``clk``. No chain ends on a synchronizer's first stage, and
+each chain ends on a flip-flop with a reset, so ``scan_out`` is known after
+reset. The data ports toggle during shift, and the data mover ignores them.
 
 11  Verification
 ================
@@ -640,9 +651,11 @@ queued input emits no segment for 1,000 cycles. Its runs are listed below.
 Run                 What it covers
 ==================  ==========================================================================================
 ``workload``        Sustained traffic inside the envelope: ingress over all 24 columns, a merge phase at one
-                    segment per lane per cycle, an egress phase with four producing lanes. Prints
-                    ``FIGURE segments_per_lane_cycle``, ``FIGURE ingress_runs_per_cycle`` and
-                    ``FIGURE egress_runs_per_cycle`` over stated steady windows, and gives the activity for
+                    segment per lane per cycle, an egress phase with four producing lanes, and a burst phase in
+                    which two columns each take part in half of the segments. Prints
+                    ``FIGURE segments_per_lane_cycle``, ``FIGURE ingress_runs_per_cycle``,
+                    ``FIGURE egress_runs_per_cycle`` and ``FIGURE burst_segments_per_lane_cycle`` over stated
+                    steady windows, fails when a segment rate falls below 0.99, and gives the activity for
                     power.
 ``mbist``           March C- on fault-free models, all 38 fail bits clear, fail bits read by a capture with
                     ``mbist_mode`` high. Prints ``FIGURE mbist_cycles``.
@@ -663,7 +676,8 @@ Run                 What it covers
 ``batches``         Back-to-back batches with backlog, a first run longer than the previous batch, ``tlast``
                     beats with 0 to 4 runs, zero-row batches, a batch whose last record fills a beat, short
                     batches of one beat per column, a column that changes port between batches in adjacent
-                    cycles.
+                    cycles, and more than 256 output runs a lane followed by short and zero-row batches with
+                    ``m_tready`` held low in single-lane phases.
 ``hot_column``      A column taking part in every segment, outside the envelope. Prints its rate.
 ``egress``          Three lanes producing both kinds, all lanes backlogged with one kind, lane 5 alone with
                     the other lanes idle, 300 segments of filter 1 with alternating branch, a staging bank
@@ -704,3 +718,23 @@ full size through detailed routing, followed by an equivalence check of the
 last netlist against the RTL. The design is signed off when one
 ``make signoff`` run passes at every level and the project's scripts pass.
 Until then each miss is listed with its figure.
+
+13  RTL freeze and outline
+==========================
+
+The RTL is frozen at commit f489f1d. Later RTL changes need a reason from a
+report, a review or a failing test, named in their commit. The outline
+follows from 62% utilization at that RTL, with 20,598 um2 of standard cells
+after the scan swap and 26,346 um2 of macros (runs/ run 15). It is listed
+below.
+
+==========================  ===================  ==============
+Quantity                    Value                Area
+==========================  ===================  ==============
+Core                        434.16 x 174.96 um   75,960.6 um2
+Die                         438.48 x 179.28 um   78,610.9 um2
+Utilization at placement    61.8%
+==========================  ===================  ==============
+
+Both sides are multiples of the 2.16 um placement grid, and the die is 2.16
+um larger than the core on every side.

@@ -81,13 +81,14 @@ writes nor judges that macro.
 
 Every flip-flop except the reset and level synchronizers (``u_rst_sync``,
 ``u_sync``) is an SDFHx1. The flip-flops are stitched by location after
-global placement into 16 chains balanced within 5%. They are taken in order
-of clock domain, ``ring_clk`` first, and of height, and cut into 16 bands of
-equal count, so chain 0 holds every ring flip-flop and the lowest ``clk``
-flip-flops, and chains 1 to 15 follow northwards. Within a chain the
-``ring_clk`` part comes first. Each part runs east along the lower half of
-its band and back west along the upper half, so both ends lie near the scan
-pins. A buffer drives ``scan_out[k]`` from the last flip-flop.
+global placement into 16 chains balanced within 5%, in order of clock
+domain, ``ring_clk`` first, and of height, so chain 0 holds every ring
+flip-flop and the lowest ``clk`` flip-flops. Once the clock trees stand,
+the flip-flops of each domain are grouped by the clock leaf net that drives
+them and the chains are stitched again, with the same ends and lengths, so
+that neighbours in a chain share a leaf. A buffer drives ``scan_out[k]``
+from the last flip-flop, and one drives the first flip-flop from
+``scan_in[k]``.
 
 Chain 0 is the only one that crosses between the domains. A DLLx1 lockup
 latch (``scan_lockup_0``) on ``ring_clk`` sits between its last ring
@@ -95,15 +96,15 @@ flip-flop and its first ``clk`` flip-flop. It adds no shift cycle.
 
 SDFHx1 has only the inverting output QN, so every flip-flop inverts the bit
 it passes on, while the latch and the buffers do not. A bit leaves a chain
-of odd length complemented. The chains of the routed database of run 7
-(runs/) are listed below. Chain 0 holds 1,908 ``ring_clk`` and 330 ``clk``
-flip-flops.
+of odd length complemented. The chains of the routed database of run 15
+(runs/) are listed below, as the shift simulation measured them. Chain 0
+holds 1,908 ``ring_clk`` and 376 ``clk`` flip-flops.
 
 =====================================  ==============  ==================
 Chains                                 Flip-flops      ``scan_out``
 =====================================  ==============  ==================
-0, 1, 3, 5, 7, 8, 10, 12, 14           2,238           as shifted in
-2, 4, 6, 9, 11, 13, 15                 2,239           complemented
+0, 3, 6, 9, 12                         2,284           as shifted in
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15   2,285           complemented
 =====================================  ==============  ==================
 
 3.2  Shift
@@ -113,7 +114,8 @@ Chains                                 Flip-flops      ``scan_out``
 and ``ring_clk`` in phase at 10 ns, and the shift constraints declare them
 synchronous, so the path through the lockup latch is timed. The port budget
 is 50% of the period for ``scan_in`` and for ``scan_out`` (Specification,
-section 9). Every clock gate is open, since its test enable is ``scan_en``.
+section 9). ``scan_in[0]`` feeds the ring flip-flops and is timed against
+``ring_clk``, the other scan ports against ``clk``. Every clock gate is open, since its test enable is ``scan_en``.
 The data ports toggle during shift and the data mover must ignore them.
 Both resets must be applied after shift, before functional use.
 
@@ -128,8 +130,8 @@ Figure                    Run                                         Target and
 MBIST cycles, 2,570       Testbench run ``mbist``                     ``make sim TEST=mbist``, line
                                                                       ``FIGURE mbist_cycles`` of its log
 MBIST fault detection     Testbench run ``mbist_fault``               ``make sim TEST=mbist_fault``
-Chain lengths, balance    Placement of each layout run, run 7 here    ``make place``, reports/scan_chains.rpt;
-                                                                      ``make check-floorplan``
+Chain lengths, balance    Routed netlist of run 15                    ``make scan-check``, and
+                                                                      reports/3_cts_scan_restitch.rpt
 Shift through each chain  Routed netlist                              ``make scan-check``
 Mode constraints          Routed database                             ``make sdc``, ``rpe_top_shift.sdc`` and
                                                                       ``rpe_top_mbist.sdc`` in the views folder

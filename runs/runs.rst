@@ -19,12 +19,26 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 6    c3f710c   placement  -39.2 ps         -73.8 ps         -108 ps     \-        \-    6 edges    \-       62.2 %        r05_collar_compare.rst
 7    fd65e1e   routing    -112.2 ps        -112.2 ps        -114.6 ps   -85.8 ps  8     0          154,052  \-            r03_first_route.rst
 8    c3f710c   bench      \-               \-               \-          \-        \-    \-         \-       \-            r06_bench_figures.rst
-9    latest    placement  -94.9 ps         -94.9 ps         -1,562 ps   \-        \-    \-         109,711  61.8 %        r05_collar_compare.rst
+9    b54aa2a   placement  -94.9 ps         -94.9 ps         -1,562 ps   \-        \-    \-         109,711  61.8 %        r05_collar_compare.rst
+10   see rec.  placement  -3.3 ps          -2.5 ps          -5.4 ps     \-        \-    \-         110,337  61.7 %        r07_column_timing.rst
+11   see rec.  routing    -172.3 ps        -172.3 ps        -172.3 ps   -83.5 ps  0     0          157,548  68 %          r08_scan_and_hold.rst
+12   see rec.  placement  -62.4 ps         -46.1 ps         -115.3 ps   \-        \-    \-         107,679  \-            r07_column_timing.rst
+13   f489f1d   placement  +9.4 ps          -44.7 ps         -44.7 ps    \-        \-    \-         107,680  61.8 %        r07_column_timing.rst
+14   739a744   routing    -6.1 ps          -6.1 ps          -7.5 ps     -2.8 ps   0     0          152,683  67 %          r08_scan_and_hold.rst
+15   0b73a4f   routing    -5.7 ps          -5.7 ps          -13.4 ps    -2.3 ps   0     0          140,227  66 %          r08_scan_and_hold.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
-Run 9 is the commit that registers the engine's signals in the collars (the
-last RTL commit of this table). In runs 3 and 7 the hold column gives the worst hold slack of any mode, which
-is shift (a scan input into the head of the ring chain); func and mbist
-hold at FF are +0.5 ps or better in run 7. Run 2's overflow is the placer's
-routability estimate, runs 3 and 7 have no overflow on real tracks. Cells of
-runs 3 and 7 include the hold-repair delay cells and exclude fillers.
+Runs 10 to 12 were made on working copies between commits b54aa2a and
+f489f1d: run 10 and 11 on f489f1d without the pick_length clock gate at
+medium synthesis effort, run 12 on the same RTL at high effort. Runs 13 to 15
+use f489f1d, the frozen RTL, at high effort. Run 14 adds the scan input
+constraints of commit 739a744 and the scan input buffers of the clock tree
+stage, which landed in 0b73a4f. Run 15 is 0b73a4f with the re-stitched
+chains and the second design-rule repair at placement. Routed runs give setup at SS and the
+worst hold of any mode at FF; placed runs give the synthesized cell count
+and the placed utilization. In runs 3 and 7 the hold column gives the worst
+hold slack of any mode, which is shift (a scan input into the head of the
+ring chain); func and mbist hold at FF are +0.5 ps or better in run 7.
+Run 2's overflow is the placer's routability estimate, runs 3, 7, 11, 14 and
+15 have no overflow on real tracks. Cells of routed runs include the
+hold-repair delay cells and exclude fillers and taps.
