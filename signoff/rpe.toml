@@ -75,3 +75,36 @@ names  = [
   "s1_tdata[252]", "s1_tdata[253]", "s1_tdata[254]", "s1_tdata[255]",
 ]
 reason = "bits 255 to 240 of an ingress beat are reserved and not read"
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.upd_req", "u_config.upd_ack", "u_ring.cap_req", "u_config.cap_ack"]
+reason = "four-phase request and acknowledge of the ring update and capture, each through a two-flop rpe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.g_section[*].bytes"]
+to     = ["u_lane_gen[*].u_lane.u_config.bounds", "u_lane_gen[*].u_lane.u_config.truth_table"]
+reason = "ring bytes held stable from the update request until its acknowledge returns; the shadows load on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snap_reg"]
+to     = ["u_ring.status_bytes"]
+reason = "status snapshot held from the capture acknowledge until the request falls; the ring loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through rpe_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.stage1"]
+reason = "ring reset, asserted asynchronously and released through rpe_reset_sync on ring_clk"
