@@ -24,8 +24,8 @@ GDS_NO_CELLS ?= fakeram.*
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all ci signoff check-timing flow floorplan place cts route finish gds clock-check \
-        check-floorplan picture clean FORCE
+.PHONY: all ci signoff check-timing flow floorplan place cts route eco finish gds clock-check \
+        check-floorplan picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -64,7 +64,9 @@ GRT_INPUTS       = $(COMMON_INPUTS) flow/grt.tcl flow/timing_scenes.tcl $(SDCS) 
                    $(PNR_DIR)/cts.stamp
 DRT_INPUTS       = $(COMMON_INPUTS) flow/drt.tcl flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/grt.stamp
-FINISH_INPUTS    = $(COMMON_INPUTS) flow/finish.tcl $(PNR_DIR)/drt.stamp
+ECO_INPUTS       = $(COMMON_INPUTS) flow/eco.tcl flow/timing_scenes.tcl $(SDCS) \
+                   $(PNR_DIR)/drt.stamp
+FINISH_INPUTS    = $(COMMON_INPUTS) flow/finish.tcl $(PNR_DIR)/eco.stamp
 GDS_INPUTS       = flow/gds.py $(PNR_DIR)/finish.stamp
 CLOCK_INPUTS     = $(COMMON_INPUTS) scripts/clock_report.tcl flow/timing_scenes.tcl $(SDCS)
 
@@ -86,6 +88,9 @@ $(PNR_DIR)/grt.stamp: $(GRT_INPUTS) FORCE
 $(PNR_DIR)/drt.stamp: $(DRT_INPUTS) FORCE
 	$(update_stamp)
 
+$(PNR_DIR)/eco.stamp: $(ECO_INPUTS) FORCE
+	$(update_stamp)
+
 $(PNR_DIR)/finish.stamp: $(FINISH_INPUTS) FORCE
 	$(update_stamp)
 
@@ -95,7 +100,7 @@ $(PNR_DIR)/gds.stamp: $(GDS_INPUTS) FORCE
 $(PNR_DIR)/clock_3_cts.stamp: $(CLOCK_INPUTS) $(PNR_DIR)/cts.stamp FORCE
 	$(update_stamp)
 
-$(PNR_DIR)/clock_5_route.stamp: $(CLOCK_INPUTS) $(PNR_DIR)/drt.stamp FORCE
+$(PNR_DIR)/clock_5_eco.stamp: $(CLOCK_INPUTS) $(PNR_DIR)/eco.stamp FORCE
 	$(update_stamp)
 
 FORCE:
@@ -129,9 +134,14 @@ $(RESULTS_DIR)/4_groute.odb: $(PNR_DIR)/grt.stamp | $(RESULTS_DIR)/3_cts.odb
 $(RESULTS_DIR)/5_route.odb: $(PNR_DIR)/drt.stamp | $(RESULTS_DIR)/4_groute.odb
 	$(call run_layout,drt,,drt)
 
+eco: $(RESULTS_DIR)/5_eco.odb
+
+$(RESULTS_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp | $(RESULTS_DIR)/5_route.odb
+	$(call run_layout,eco,,eco)
+
 finish: $(RESULTS_DIR)/6_final.odb
 
-$(RESULTS_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp | $(RESULTS_DIR)/5_route.odb
+$(RESULTS_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp | $(RESULTS_DIR)/5_eco.odb
 	$(call run_layout,finish,,finish)
 
 # ----------------------------------------------------------------------------
@@ -156,9 +166,10 @@ $(RESULTS_DIR)/6_final.gds: $(PNR_DIR)/gds.stamp | $(RESULTS_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 
 # Clock skew, insertion delay and port-register spread after the tree and
-# after routing. CLOCK_SPREAD_LIMIT overrides the limit in the settings. The
-# report stays when the check fails; the .pass file marks a passed check.
-clock-check: $(REPORTS_DIR)/3_cts_clock.pass $(REPORTS_DIR)/5_route_clock.pass
+# after the ECO on the routed database. CLOCK_SPREAD_LIMIT overrides the
+# limit in the settings. The report stays when the check fails; the .pass
+# file marks a passed check.
+clock-check: $(REPORTS_DIR)/3_cts_clock.pass $(REPORTS_DIR)/5_eco_clock.pass
 
 $(REPORTS_DIR)/%_clock.pass: $(PNR_DIR)/clock_%.stamp | $(RESULTS_DIR)/%.odb
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
@@ -191,11 +202,21 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/picture.stamp | $(RESULTS_DIR)/2_place.odb
 	  || { tail -n 30 $(LOG_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
+# The routed layout at 0.5 um a pixel, small enough for the README
+picture-routed: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/finish.stamp | $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_FILE=$@ \
+	  PICTURE_RESOLUTION=0.5 $(PICTURE_TOOL) flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/picture_routed.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
 # Routed slack and router checks, each miss listed in signoff/pending
 check-timing: $(RESULTS_DIR)/6_final.odb
 	$(PYTHON) scripts/check_timing.py \
-	  --slack   $(REPORTS_DIR)/5_route_slack.rpt \
-	  --checks  $(REPORTS_DIR)/5_route_checks.rpt \
+	  --slack   $(REPORTS_DIR)/5_eco_slack.rpt \
+	  --checks  $(REPORTS_DIR)/5_eco_checks.rpt \
 	  --pending signoff/pending
 
 # Checks of every landing

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_eco.odb
 
 set stage_start [clock seconds]
 

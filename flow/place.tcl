@@ -31,6 +31,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
+# Every output leaves through a buffer of its own at the port. Sign-off
+# found 137 outputs of run 15 driven straight from logic.
+buffer_ports -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -84,6 +84,7 @@ set scan_balance        0.05
 set lockup_master       DLLx1_ASAP7_75t_R
 set scan_buffer         BUFx4_ASAP7_75t_R
 set scan_leaf_fanout    24
+set port_buffer         BUFx4_ASAP7_75t_R
 set scan_tree_fanout    12
 
 # ----------------------------------------------------------------------------
@@ -124,6 +125,15 @@ set layer_adjustment    0.25
 set route_setup_margin  0
 set route_hold_margin   0
 set route_iterations    64
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The margins stay small, since they only cover the difference between this
+# extraction and sign-off's own, in ps.
+set eco_setup_margin    5
+set eco_hold_margin     3
 
 # ----------------------------------------------------------------------------
 # Finish
