@@ -6,10 +6,14 @@ include  = "signoff/rpe.limits.toml"
 design   = "design.json"
 patience = 3
 
+# -D layout=FOLDER judges another layout run under build/
+[vars]
+layout = "pnr"
+
 [files]
 synth = "build/synth/rpe_top.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/$layout/6_final.def"
+gds   = "build/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
