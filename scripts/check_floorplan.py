@@ -342,6 +342,7 @@ def check_macros(report, layout, lef, settings, core):
 
     arrangement = []
     grid = round(float(settings["placement_grid"]) * units)
+    halo = round(float(settings["macro_halo"]) * units)
     stage_boxes = [box_of(layout, lef, roles[("egress", bank)]) for bank in ("stage0", "stage1")]
     if any(box[0] != llx for box in stage_boxes):
         arrangement.append("staging macros not at the west edge")
@@ -356,8 +357,12 @@ def check_macros(report, layout, lef, settings, core):
                 arrangement.append(f"lane {lane} {side} stack not aligned")
             if ury - boxes[0][3] >= grid:
                 arrangement.append(f"lane {lane} {side} stack does not hang from the north edge")
+            # The east stack keeps two halos between its macros, the west
+            # stack only what the grid leaves.
+            least_gap = 2 * halo if side == "east" else 0
             for upper, lower in zip(boxes, boxes[1:]):
-                if not (lower[3] <= upper[1] and upper[1] - lower[3] < grid):
+                gap = upper[1] - lower[3]
+                if not (least_gap <= gap < least_gap + grid):
                     arrangement.append(f"lane {lane} {side} stack out of order")
             columns[side] = boxes[0]
         if not columns["west"][2] < columns["east"][0]:

@@ -2,7 +2,7 @@
 # rpe.toml: sign-off configuration of the evaluator
 # ----------------------------------------------------------------------------
 
-include  = "signoff/rpe.limits.toml"
+include  = ["signoff/rpe.limits.toml", "signoff/rpe.sources.toml"]
 design   = "design.json"
 patience = 3
 
