@@ -44,6 +44,9 @@ step synth       ""                make synth
 step flow        ""                make flow
 step views       ""                make views
 
+# The IR feed points follow the M7 straps of this layout.
+step ir_sources  ""                python3 scripts/ir_sources.py build/pnr/6_final.def signoff/rpe.sources.toml
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
