@@ -490,16 +490,18 @@ Layer  Width (um)   Pitch (um)   Direction         Use
 =====  ===========  ===========  ================  ===========================================
 M1     0.018        0.54         Follows the rows  Cell rails
 M2     0.018        0.54         Follows the rows  Cell rails
-M5     0.12         2.16         Vertical          Over core and macros, to the macros' M4 pins
-M6     0.288        4.32         Horizontal        Over core and macros
-M7     0.544        10.0         Vertical          Supply pins, full height
+M5     0.12         5.4          Vertical          Over core and macros, to the macros' M4 pins
+M6     0.288        5.4          Horizontal        Over core and macros
+M7     0.544        5.5          Vertical          Supply pins, full height
 =====  ===========  ===========  ================  ===========================================
 
 Pitches are per net, with VDD and VSS offset by half a pitch. 0.544 um is the
 widest M7 wire in the PDK's width table. The tile's M8 straps are assumed
 every 40 um per net. The IR analysis places its VDD sources on every VDD M7
 strap at y = 20 + 40k um and its VSS sources on every VSS M7 strap at
-y = 40k um, so no strap end is more than 20 um from a source. The 3% limit,
+y = 40k um, so no strap end is more than 20 um from a source. The feed
+points are written from the routed DEF by scripts/ir_sources.py into
+signoff/rpe.sources.toml. The 3% limit,
 21 mV at 0.7 V, is the block's own drop from these feed points. The tile's
 own drop is the tile's share.
 
@@ -513,15 +515,15 @@ derived below, with sheet resistances from the PDK's layer RC values.
 ========================================  ============  =======  =======  =======  =========
 Part                                      Rs (ohm/sq)   p (um)   L (um)   w (um)   Drop (mV)
 ========================================  ============  =======  =======  =======  =========
-M7 strap                                  0.401         10.0     40.0     0.544    6.3
-M6 strap                                  0.380         4.32     10.0     0.288    0.3
-M5 strap                                  0.463         2.16     4.32     0.12     0.1
-M2 rail                                   0.832         0.54     2.16     0.018    0.1
+M7 strap                                  0.401         5.5      40.0     0.544    3.5
+M6 strap                                  0.380         5.4      5.5      0.288    0.1
+M5 strap                                  0.463         5.4      5.4      0.12     0.3
+M2 rail                                   0.832         0.54     5.4      0.018    0.4
 Vias M2-M5, M5-M6, M6-M7, one cut each                                             2.2
-Total at average density                                                           9.0
+Total at average density                                                           6.5
 ========================================  ============  =======  =======  =======  =========
 
-At the average density the drop is 9.0 mV of 21 mV, so a region at twice the
+At the average density the drop is 6.5 mV of 21 mV, so a region at twice the
 average density, such as a dense part of the south strip, stays within the
 limit.
 
