@@ -31,9 +31,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 
-# Every output leaves through a buffer of its own at the port. Sign-off
-# found 137 outputs of run 15 driven straight from logic.
-buffer_ports -outputs -buffer_cell $port_buffer
+# Every port meets a buffer of its own. Sign-off found 137 outputs of run
+# 15 and 5 inputs of run 16 wired straight to logic.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 estimate_parasitics -placement
 repair_design

@@ -26,6 +26,8 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 13   f489f1d   placement  +9.4 ps          -44.7 ps         -44.7 ps    \-        \-    \-         107,680  61.8 %        r07_column_timing.rst
 14   739a744   routing    -6.1 ps          -6.1 ps          -7.5 ps     -2.8 ps   0     0          152,683  67 %          r08_scan_and_hold.rst
 15   0b73a4f   routing    -5.7 ps          -5.7 ps          -13.4 ps    -2.3 ps   0     0          140,227  66 %          r08_scan_and_hold.rst
+16   38bb2a2   routing    +6.7 ps          +6.7 ps          0           +9.7 ps   0     0          141,624  67 %          r09_signoff.rst
+17   see rec.  routing    +5.7 ps          +8.3 ps          0           +9.4 ps   0     0          141,343  67 %          r09_signoff.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -34,7 +36,11 @@ medium synthesis effort, run 12 on the same RTL at high effort. Runs 13 to 15
 use f489f1d, the frozen RTL, at high effort. Run 14 adds the scan input
 constraints of commit 739a744 and the scan input buffers of the clock tree
 stage, which landed in 0b73a4f. Run 15 is 0b73a4f with the re-stitched
-chains and the second design-rule repair at placement. Routed runs give setup at SS and the
+chains and the second design-rule repair at placement. Run 16 adds the ECO
+stage and the output buffers of commit 38bb2a2; its slack is after the ECO.
+Run 17 adds input buffers and the design-rule margins after routing
+(commit of this record). Routed slack in this table is the flow's own
+extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
 and the placed utilization. In runs 3 and 7 the hold column gives the worst
 hold slack of any mode, which is shift (a scan input into the head of the
