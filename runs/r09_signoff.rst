@@ -71,3 +71,11 @@ Pins over the slew limit       0               16
 
 Power and IR drop rest on the typical-only SRAM views and the requirements'
 macro powers, so both are estimates.
+
+A run with ``--only lock,structure,parasitics,corners,slack,electrical,clocks``
+on the layout of run 17 (commit 1d421a9) found every port buffered and the
+structure clean, but 33 pins over the slew limit at SS, worst 393.6 ps at
+``rebuffer14801/A``. The 15% margin of the design-rule repair after routing
+did not reach these pins, which the flow's own extraction reads under the
+limit. The cause is not yet found, and the items stand in signoff/pending.
+Its slack and clock checks had not finished when this record was written.
