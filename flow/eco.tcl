@@ -66,7 +66,7 @@ set cells_before [cell_states $block]
 set nets_before  [net_pins $block]
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_all_nets -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -42,7 +42,7 @@ report_scene_slack $modes $reports_dir/4_groute_unrepaired_slack.rpt
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_all_nets -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin

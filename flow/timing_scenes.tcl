@@ -76,3 +76,19 @@ proc register_latencies {clock scene} {
   }
   return $latencies
 }
+
+# Design-rule repair of every net. Each mode holds the static ports by case
+# analysis, and the repair skips constant nets, so the scan enable tree was
+# never repaired: sign-off, which checks constant nets too, found 33 pins of
+# it over the slew limit at SS in run 17. The ports are freed in func for the
+# repair and held low again after it, as the func constraints hold them.
+proc repair_design_all_nets {args} {
+  set_mode func
+  foreach port $::static_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach port $::static_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
