@@ -57,6 +57,7 @@ step timing      ""                make check-timing
 step scan        scan_shift        make scan-check
 step scan_cut    ""                make scan-check-cut
 step reset       reset_unknown     make reset-check
+step slvt        ""                python3 scripts/slvt_share.py build/pnr/6_final.v
 
 # ----------------------------------------------------------------------------
 # Sign-off
