@@ -56,18 +56,17 @@ extraction, which kept them under 320 ps. The flow now repairs the design
 rules after global routing and in the ECO stage with a 15% margin, and
 buffers the inputs as well as the outputs (run 17).
 
-=============================  ==============  ==============
-Figure                         Sign-off 15     Sign-off 16
-=============================  ==============  ==============
-Setup WNS at SS, func, mbist   +8.7 ps         +13.8 ps
-Hold WNS at SS, every mode     +5.8 ps         +18.1 ps
-Hold WNS at FF, every mode     -3.3 ps         +8.8 ps
-Power on the workload          248 mW          249 mW
-IR drop, VDD and VSS           0.70% (all     1.49%, 1.17%
-                               top straps)     (M8 crossings)
-Port buffers missing           137             5
-Pins over the slew limit       0               16
-=============================  ==============  ==============
+=============================  ======================  ===========================
+Figure                         Sign-off 15             Sign-off 16
+=============================  ======================  ===========================
+Setup WNS at SS, func, mbist   +8.7 ps                 +13.8 ps
+Hold WNS at SS, every mode     +5.8 ps                 +18.1 ps
+Hold WNS at FF, every mode     -3.3 ps                 +8.8 ps
+Power on the workload          248 mW                  249 mW
+IR drop, VDD and VSS           0.70% (all top straps)  1.49%, 1.17% (M8 crossings)
+Port buffers missing           137                     5
+Pins over the slew limit       0                       16
+=============================  ======================  ===========================
 
 Power and IR drop rest on the typical-only SRAM views and the requirements'
 macro powers, so both are estimates.
@@ -79,3 +78,9 @@ structure clean, but 33 pins over the slew limit at SS, worst 393.6 ps at
 did not reach these pins, which the flow's own extraction reads under the
 limit. The cause is not yet found, and the items stand in signoff/pending.
 Its slack and clock checks had not finished when this record was written.
+
+Correction (runs/r10_clean_signoff.rst): the slew misses of runs 16 and 17
+were not a difference between the two extractions. Every pin over the limit
+was on the scan enable tree, which each mode holds constant by case
+analysis; the flow's repair and reports skip constant nets, while sign-off
+checks them. The sentence above on an 8% difference is therefore wrong.
