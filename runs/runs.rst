@@ -28,6 +28,8 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 15   0b73a4f   routing    -5.7 ps          -5.7 ps          -13.4 ps    -2.3 ps   0     0          140,227  66 %          r08_scan_and_hold.rst
 16   38bb2a2   routing    +6.7 ps          +6.7 ps          0           +9.7 ps   0     0          141,624  67 %          r09_signoff.rst
 17   see rec.  routing    +5.7 ps          +8.3 ps          0           +9.4 ps   0     0          141,343  67 %          r09_signoff.rst
+18   see rec.  routing    +5.7 ps          +8.9 ps          0           +9.4 ps   0     0          141,344  67 %          r10_clean_signoff.rst
+19   5f0452a   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r10_clean_signoff.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -39,8 +41,12 @@ stage, which landed in 0b73a4f. Run 15 is 0b73a4f with the re-stitched
 chains and the second design-rule repair at placement. Run 16 adds the ECO
 stage and the output buffers of commit 38bb2a2; its slack is after the ECO.
 Run 17 adds input buffers and the design-rule margins after routing
-(commit of this record). Routed slack in this table is the flow's own
-extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst. Routed runs give setup at SS and the
+(commit 1d421a9). Run 18 is the ECO stage of commit 7c01b37 run
+again on the routes of run 17, which repairs the design rules of the scan
+enable and BIST mode nets. Run 19 is the whole rebuild by ``make signoff``
+from a clean checkout of 5f0452a. Routed slack in this table is the flow's own
+extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
+those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
 and the placed utilization. In runs 3 and 7 the hold column gives the worst
 hold slack of any mode, which is shift (a scan input into the head of the
@@ -48,3 +54,7 @@ ring chain); func and mbist hold at FF are +0.5 ps or better in run 7.
 Run 2's overflow is the placer's routability estimate, runs 3, 7, 11, 14 and
 15 have no overflow on real tracks. Cells of routed runs include the
 hold-repair delay cells and exclude fillers and taps.
+
+runs/signoff.csv holds the main figures of the last whole sign-off run, as
+written by ``signoff run --record`` in run 19; later whole runs are judged
+against it within 2%.
