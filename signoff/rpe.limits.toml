@@ -64,6 +64,14 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
 # ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (62% starting utilization, about 2.5:1)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 78611
+
+# ----------------------------------------------------------------------------
 # Throughput and test time
 # ----------------------------------------------------------------------------
 
