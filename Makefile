@@ -15,8 +15,8 @@ KLAYOUT     ?= klayout
 SDC_COMMON  ?= constraints/rpe_common.sdc
 SDCS         = $(SDC_FUNC) $(SDC_MBIST) $(SDC_SHIFT) $(SDC_COMMON)
 
-# Cell layouts for the GDS merge. The SRAMs have none and stay as their
-# LEF views.
+# Cell layouts for the GDS merge. The SRAMs have none and are streamed as
+# empty cells, which sign-off reads as black boxes from their LEF.
 GDS_TECH     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS     ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_NO_CELLS ?= fakeram.*

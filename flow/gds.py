@@ -28,7 +28,6 @@ lefdef = options.lefdef_config
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 1
-pin_datatype = lefdef.pins_datatype
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
@@ -50,20 +49,11 @@ for path in lef_files:
     with open(path) as lef:
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
-# A macro without a layout keeps its LEF pins, which are drawn on the pin
-# datatype alone. They are copied to the drawing datatype of their metal,
-# so that the wires that end on them connect in the GDS too.
-def draw_pins(cell):
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype != pin_datatype or cell.shapes(index).is_empty():
-            continue
-        metal = layout.layer(info.layer, 0)
-        cell.shapes(metal).insert(cell.shapes(index))
-
-
 # Each cell keeps its place in the hierarchy and takes its content from the
-# library, so that instances stay instances.
+# library, so that instances stay instances. A macro without a layout (the
+# SRAMs) is streamed as an empty cell. Drawing its LEF pins as metal would
+# make it a macro with a layout of its own, and the DRC would then judge the
+# abstract's own pin-to-stripe gaps as the design's.
 missing = []
 for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
@@ -73,7 +63,7 @@ for cell in list(layout.each_cell()):
         if cell.name in macros and not re.match(allow_empty, cell.name):
             missing.append(cell.name)
         elif cell.name in macros:
-            draw_pins(cell)
+            cell.clear()
         continue
     cell.clear()
     cell.copy_tree(source)
