@@ -25,7 +25,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
 .PHONY: all ci signoff check-timing flow floorplan place cts route eco finish gds clock-check \
-        check-floorplan picture picture-routed clean FORCE
+        clock-check-routed layout-script check-floorplan picture picture-routed clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -180,6 +180,20 @@ $(REPORTS_DIR)/%_clock.pass: $(PNR_DIR)/clock_%.stamp | $(RESULTS_DIR)/%.odb
 	  status=$$?; cat $(REPORTS_DIR)/$*_clock.rpt 2>/dev/null || tail -n 30 $(LOG_DIR)/$*_clock.log; \
 	  test $$status -eq 0
 	@touch $@
+
+# The same check on the routed database as it stands, with no stage rerun
+clock-check-routed:
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@test -f $(RESULTS_DIR)/5_eco.odb || { echo "no database $(RESULTS_DIR)/5_eco.odb"; exit 1; }
+	@CLOCK_STAGE=5_eco CLOCK_REPORT=$(REPORTS_DIR)/5_eco_clock.rpt \
+	  $(LAYOUT_TOOL) scripts/clock_report.tcl > $(LOG_DIR)/5_eco_clock.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/5_eco_clock.rpt 2>/dev/null || tail -n 30 $(LOG_DIR)/5_eco_clock.log; \
+	  test $$status -eq 0
+
+# A Tcl script of the layout tool on the databases as they stand
+layout-script:
+	@test -n '$(SCRIPT)' || { echo "SCRIPT is not set"; exit 1; }
+	$(LAYOUT_TOOL) $(SCRIPT)
 
 check-floorplan: $(RESULTS_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py \

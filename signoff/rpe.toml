@@ -112,3 +112,61 @@ scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_rst_sync.stage1"]
 reason = "ring reset, asserted asynchronously and released through rpe_reset_sync on ring_clk"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each own check of make signoff is seen failing on a deliberate test bug.
+# A fault that needs the routed layout runs only with --release. The scan
+# shift check has its cut chain in make signoff itself.
+
+[[fault]]
+name    = "collar_ignores_bit"
+patch   = "tests/cases/faults/collar_ignores_bit.patch"
+fails   = "bench"
+
+[[fault]]
+name    = "unreset_output_select"
+patch   = "tests/cases/faults/unreset_output_select.patch"
+command = "make reset-check SIM_DIR=build/sim_fault"
+says    = "RESET CHECK FAIL"
+
+[[fault]]
+name    = "macro_out_of_stack"
+build   = "python3 tests/cases/faults/macro_out_of_stack.py build/pnr/1_floorplan.def build/pnr/2_place.def"
+command = "python3 scripts/check_floorplan.py"
+says    = "lane 3 west stack not aligned"
+needs   = ["build/pnr/1_floorplan.def", "build/pnr/2_place.def"]
+release = true
+
+[[fault]]
+name    = "port_register_off_tree"
+build   = "make layout-script SCRIPT=tests/cases/faults/port_register_off_tree.tcl"
+command = "make clock-check-routed"
+says    = "ps from the mean"
+needs   = ["build/pnr/5_eco.odb"]
+release = true
+
+[[fault]]
+name    = "setup_miss_in_report"
+build   = "python3 tests/cases/faults/setup_miss_in_report.py build/pnr/reports/5_eco_slack.rpt"
+command = "python3 scripts/check_timing.py --slack build/pnr/reports/5_eco_slack.rpt --checks build/pnr/reports/5_eco_checks.rpt"
+says    = "FAIL route_setup_func_slow"
+release = true
+
+[[fault]]
+name    = "slvt_swap"
+build   = "python3 tests/cases/faults/slvt_swap.py build/pnr/6_final.v"
+command = "python3 scripts/slvt_share.py build/pnr/6_final.v"
+says    = "SLVT share over the limit"
+needs   = ["build/pnr/6_final.v"]
+release = true
+
+[[fault]]
+name    = "lef_pin_swap"
+build   = "python3 tests/cases/faults/lef_pin_swap.py build/views/rpe_top.lef"
+command = "python3 scripts/check_lef_pins.py --def build/pnr/6_final.def --lef build/views/rpe_top.lef"
+says    = "is s1_tdata[0] in the LEF and s0_tdata[0] in the DEF"
+needs   = ["build/views/rpe_top.lef", "build/pnr/6_final.def"]
+release = true
