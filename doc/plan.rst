@@ -458,26 +458,27 @@ macro stacks, which block only M1 to M4. Signals use M1 to M7.
 6.4  Pins
 ---------
 
-The pins are placed by edge as below.
+The pins are placed by edge as below. Each edge's pins are spread evenly,
+starting half a step from the core's corner.
 
 ======  =====  =======================================================================================
 Edge    Layer  Pins, in order
 ======  =====  =======================================================================================
-South   M5     West to east from x = 2.0 um at 0.48 um pitch: ``m_tdata[0]`` to ``m_tdata[255]``,
-               ``m_tkeep[0]`` to ``m_tkeep[31]``, ``m_tdest[0]`` to ``m_tdest[3]``, ``m_tlast``,
-               then ``s0_tdata[0]``, ``s1_tdata[0]``, ``s0_tdata[1]``, ... ``s1_tdata[255]``,
-               ``s0_tdest[0]``, ``s1_tdest[0]``, ... ``s1_tdest[4]``, ``s0_tlast``, ``s1_tlast``
-South   M5     At 0.48 um pitch ending 2.0 um from the east end: ``m_tvalid``, ``m_tready``, ``s0_tvalid``, ``s0_tready``,
-               ``s1_tvalid``, ``s1_tready``
-West    M4     South to north from y = 4.0 um at 0.96 um pitch: ``clk``, ``rst_n``, ``ring_clk``,
-               ``ring_rst_n``, ``ring_op``, ``ring_in``, ``ring_out``, ``ring_busy``, ``scan_en``,
-               ``mbist_mode``, ``mbist_done``, ``mbist_fail``, ``scan_in``, ``scan_out``
+South   M5     West to east over the core width (434.16 um / 823 = 0.528 um a pin): ``m_tdata[0]`` to
+               ``m_tdata[255]``, ``m_tkeep[0]`` to ``m_tkeep[31]``, ``m_tdest[0]`` to ``m_tdest[3]``,
+               ``m_tlast``, then ``s0_tdata[0]``, ``s1_tdata[0]``, ``s0_tdata[1]``, ... ``s1_tdata[255]``,
+               ``s0_tdest[0]``, ``s1_tdest[0]``, ... ``s1_tdest[4]``, ``s0_tlast``, ``s1_tlast``,
+               ``m_tvalid``, ``m_tready``, ``s0_tvalid``, ``s0_tready``, ``s1_tvalid``, ``s1_tready``
+West    M4     South to north from the core's south edge to one halo below the lower staging bank
+               (77.76 um / 59 = 1.318 um a pin): ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+               ``ring_op``, ``ring_in``, ``ring_out``, ``ring_busy``, ``scan_en``, ``scan_in``,
+               ``scan_out``, ``mbist_mode``, ``mbist_done``, ``mbist_fail``
 North          none
 East           none
 ======  =====  =======================================================================================
 
-The 823 south pins span about 395 um. The 59 west pins end below the staging
-banks.
+Each pin is 0.024 um wide and 0.288 um deep. The 59 west pins end below the
+staging banks, whose M4 blockage would cut off a pin placed beside them.
 
 7  Power grid
 =============
@@ -492,11 +493,13 @@ M1     0.018        0.54         Follows the rows  Cell rails
 M2     0.018        0.54         Follows the rows  Cell rails
 M5     0.12         5.4          Vertical          Over core and macros, to the macros' M4 pins
 M6     0.288        5.4          Horizontal        Over core and macros
-M7     0.544        5.5          Vertical          Supply pins, full height
+M7     0.544        5.44         Vertical          Supply pins, full height
 =====  ===========  ===========  ================  ===========================================
 
-Pitches are per net, with VDD and VSS offset by half a pitch. 0.544 um is the
-widest M7 wire in the PDK's width table. The tile's M8 straps are assumed
+Pitches are per net, with VDD and VSS offset by half a pitch. The grid
+generator puts the M7 straps on the M7 track grid, so they stand 5.504 um
+apart in the layout. 0.544 um is the widest M7 wire in the PDK's width
+table. The tile's M8 straps are assumed
 every 40 um per net. The IR analysis places its VDD sources on every VDD M7
 strap at y = 20 + 40k um and its VSS sources on every VSS M7 strap at
 y = 40k um, so no strap end is more than 20 um from a source. The feed
@@ -614,30 +617,45 @@ down(r1,w0), up(r0). That is 10N operations, 2,560 cycles for the 256-deep
 macros, which set the length of the run against the limit of 20,000 cycles.
 The 128-deep selection queue follows its lane's sequence, and its wrapper
 masks the chip enable and the compare at addresses 128 and above, because
-address 128 would alias location 0 and fail a good macro. Each collar keeps
-a sticky fail bit. ``mbist_done`` is all engines done and ``mbist_fail`` the
-OR of the 38 fail bits, both registered. The fail bits are read through a
-ring capture while ``mbist_mode`` is still high, before the core reset that
-ends the test clears them.
+address 128 would alias location 0 and fail a good macro. The upper half of
+the sequence therefore neither writes nor judges that macro. Each collar
+keeps a sticky fail bit. ``mbist_done`` is all engines done and
+``mbist_fail`` the OR of the 38 fail bits, both registered. The fail bits
+are read through a ring capture while ``mbist_mode`` is still high, before
+the core reset that ends the test clears them. The ring works as usual
+during the test. In ``func``, ``mbist_done`` and ``mbist_fail`` stay low.
 
 10.2  Scan
 ----------
 
 Every flip-flop except the synchronizers is replaced by SDFHx1 after the
 floorplan and stitched by location into 16 chains after global placement,
-from ``scan_in[k]`` to ``scan_out[k]``. Chains are balanced within 5%. They
-are grouped by clock domain first. The ring's flip-flops (1,914) fill most
-of chain 0, which is topped up with ``clk`` flip-flops, so no chain crosses
-between the domains more than once. The crossing passes through a DLLx1
-lockup latch. Once the clock trees stand, the flip-flops of each domain are
-regrouped by the clock leaf net that drives them and the chains are stitched
-again with the same ends, lengths and latch, so that neighbours in a chain
-share a leaf and need no hold padding in shift. In ``shift`` both clocks are
-driven in phase at 10 ns and declared synchronous, so the lockup paths are
-timed. ``scan_in[0]`` is timed against ``ring_clk`` and the other scan
-ports against ``clk``. No chain ends on a synchronizer's first stage, and
-each chain ends on a flip-flop with a reset, so ``scan_out`` is known after
+from ``scan_in[k]`` to ``scan_out[k]``. Chains are balanced within 5%. The
+flip-flops are ordered by clock domain, ``ring_clk`` first, and then by
+height. The ring's flip-flops (1,914) fill most of chain 0, which is topped
+up with the lowest ``clk`` flip-flops, so no chain crosses between the
+domains more than once. The crossing passes through a DLLx1 lockup latch on
+``ring_clk`` (``scan_lockup_0``), placed between the last ring flip-flop and
+the first ``clk`` flip-flop of chain 0, and it adds no shift cycle. A buffer
+drives the first flip-flop of each chain from ``scan_in[k]``, and another
+drives ``scan_out[k]`` from the last one. SDFHx1 has only the inverting
+output QN, so every flip-flop inverts the bit it passes on, while the latch
+and the buffers do not. A chain of odd length returns its bits complemented.
+Once the clock trees stand, the flip-flops of each domain are regrouped by
+the clock leaf net that drives them and the chains are stitched again with
+the same ends, lengths and latch, so that neighbours in a chain share a leaf
+and need no hold padding in shift. In ``shift`` both clocks are driven in
+phase at 10 ns and declared synchronous, so the lockup paths are timed.
+``scan_in[0]`` is timed against ``ring_clk`` and the other scan ports
+against ``clk``. No chain ends on a synchronizer's first stage, and each
+chain ends on a flip-flop with a reset, so ``scan_out`` is known after
 reset. The data ports toggle during shift, and the data mover ignores them.
+
+``make scan-check`` shifts through every chain of the routed netlist and
+gives the chain lengths, which the re-stitch also writes to
+reports/3_cts_scan_restitch.rpt. The ``mbist`` and ``shift`` constraints
+are handed off as ``rpe_top_mbist.sdc`` and ``rpe_top_shift.sdc``, written
+by ``make sdc`` into the views folder.
 
 11  Verification
 ================
