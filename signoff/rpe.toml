@@ -118,7 +118,9 @@ reason = "ring reset, asserted asynchronously and released through rpe_reset_syn
 # ----------------------------------------------------------------------------
 
 # Each own check of make signoff is seen failing on a deliberate test bug.
-# A fault that needs the routed layout runs only with --release. The scan
+# The clock fault reruns the layout tool twice and waits for --release. The
+# other layout faults edit a report, a DEF, a netlist or the LEF and take
+# seconds, so they run with every sign-off that has the layout. The scan
 # shift check has its cut chain in make signoff itself.
 
 [[fault]]
@@ -138,7 +140,6 @@ build   = "python3 tests/cases/faults/macro_out_of_stack.py build/pnr/1_floorpla
 command = "python3 scripts/check_floorplan.py"
 says    = "lane 3 west stack not aligned"
 needs   = ["build/pnr/1_floorplan.def", "build/pnr/2_place.def"]
-release = true
 
 [[fault]]
 name    = "port_register_off_tree"
@@ -153,7 +154,6 @@ name    = "setup_miss_in_report"
 build   = "python3 tests/cases/faults/setup_miss_in_report.py build/pnr/reports/5_eco_slack.rpt"
 command = "python3 scripts/check_timing.py --slack build/pnr/reports/5_eco_slack.rpt --checks build/pnr/reports/5_eco_checks.rpt"
 says    = "FAIL route_setup_func_slow"
-release = true
 
 [[fault]]
 name    = "slvt_swap"
@@ -161,7 +161,6 @@ build   = "python3 tests/cases/faults/slvt_swap.py build/pnr/6_final.v"
 command = "python3 scripts/slvt_share.py build/pnr/6_final.v"
 says    = "SLVT share over the limit"
 needs   = ["build/pnr/6_final.v"]
-release = true
 
 [[fault]]
 name    = "lef_pin_swap"
@@ -169,4 +168,3 @@ build   = "python3 tests/cases/faults/lef_pin_swap.py build/views/rpe_top.lef"
 command = "python3 scripts/check_lef_pins.py --def build/pnr/6_final.def --lef build/views/rpe_top.lef"
 says    = "is s1_tdata[0] in the LEF and s0_tdata[0] in the DEF"
 needs   = ["build/views/rpe_top.lef", "build/pnr/6_final.def"]
-release = true
