@@ -25,7 +25,8 @@ export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
 .PHONY: all ci signoff check-timing flow floorplan place cts route eco finish gds clock-check \
-        clock-check-routed layout-script check-floorplan picture picture-routed clean FORCE
+        clock-check-routed layout-script check-floorplan check-sram-stripes picture picture-routed \
+        clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -66,7 +67,7 @@ DRT_INPUTS       = $(COMMON_INPUTS) flow/drt.tcl flow/timing_scenes.tcl $(SDCS) 
                    $(PNR_DIR)/grt.stamp
 ECO_INPUTS       = $(COMMON_INPUTS) flow/eco.tcl flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/drt.stamp
-FINISH_INPUTS    = $(COMMON_INPUTS) flow/finish.tcl $(PNR_DIR)/eco.stamp
+FINISH_INPUTS    = $(COMMON_INPUTS) flow/finish.tcl flow/pin_ends.tcl $(PNR_DIR)/eco.stamp
 GDS_INPUTS       = flow/gds.py $(PNR_DIR)/finish.stamp
 CLOCK_INPUTS     = $(COMMON_INPUTS) scripts/clock_report.tcl flow/timing_scenes.tcl $(SDCS)
 
@@ -232,6 +233,11 @@ check-timing: $(RESULTS_DIR)/6_final.odb
 	  --slack   $(REPORTS_DIR)/5_eco_slack.rpt \
 	  --checks  $(REPORTS_DIR)/5_eco_checks.rpt \
 	  --pending signoff/pending
+
+# The design's routed M4 against the SRAM supply stripes
+check-sram-stripes: $(RESULTS_DIR)/6_final.odb
+	$(PYTHON) scripts/check_sram_stripes.py --def $(RESULTS_DIR)/6_final.def \
+	  --lef $(TECH_LEF) $(MACRO_LEFS)
 
 # Checks of every landing
 ci:

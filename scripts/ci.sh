@@ -46,6 +46,7 @@ step layout      make flow
 step clock       bash -c 'make clock-check || grep -q "^clock_port_spread " signoff/pending'
 step floorplan   make check-floorplan
 step timing      make check-timing
+step stripes     make check-sram-stripes
 step early       signoff run signoff/rpe.toml --early build/pnr/2_place.def --out build/ci/signoff_early
 step equivalence make equiv EQUIV_NETLIST=build/pnr/6_final.v
 

@@ -54,6 +54,7 @@ step ir_sources  ""                python3 scripts/ir_sources.py build/pnr/6_fin
 step clock       clock_port_spread make clock-check
 step floorplan   ""                make check-floorplan
 step timing      ""                make check-timing
+step stripes     ""                make check-sram-stripes
 step scan        scan_shift        make scan-check
 step scan_cut    ""                make scan-check-cut
 step reset       reset_unknown     make reset-check
