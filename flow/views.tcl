@@ -83,30 +83,28 @@ if {$view eq "spef"} {
 # ----------------------------------------------------------------------------
 
 if {$view eq "sdc"} {
-  set modes {func mbist shift}
+  set modes     {func mbist shift}
+  set views_work $::env(VIEWS_WORK)
 
   read_corner_libraries
   read_db $routed_db
 
-  foreach mode $modes {
-    set_mode $mode
-    foreach corner $timing_corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libs]
-    }
-  }
-
-  # Port delays refer to the register nearest the mean clock arrival, so
-  # the wires are extracted before the constraints are read.
-  extract_parasitics -ext_model_file $rc_rules_file -for_timing
-
+  # The constraints are read before extraction, as the ECO stage reads them,
+  # so that the port delays refer to the same registers as the routed flow's
+  # slack. Read after extraction, at_mean_arrival chose other registers and
+  # moved the fast setup slack of func by 7 ps.
   set ::clock_tree_built 1
-  foreach mode $modes {
-    read_sdc -mode $mode [set sdc_$mode]
-  }
+  read_mode_constraints $modes
 
   # The writer leaves out set_units, so the line is put back behind
   # current_design. Its times are in ps, the unit of the first library read.
+  # It also names the slow library in set_driving_cell, which a session of
+  # another corner lacks, so the name is taken out and the cell is found in
+  # whichever library is read.
   foreach mode $modes {
+    set_mode $mode
+    check_setup -verbose > $views_work/sdc_${mode}_checks.rpt
+
     set sdc_file $views_dir/${design_top}_$mode.sdc
     write_sdc -mode $mode $sdc_file
 
@@ -115,6 +113,10 @@ if {$view eq "sdc"} {
     close $channel
     if {![regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF" text]} {
       error "no current_design line in $sdc_file"
+    }
+    regsub -all -line {^(set_driving_cell .*)-library \S+ } $text {\1} text
+    if {[regexp -line {^set_driving_cell .*-library } $text]} {
+      error "set_driving_cell still names a library in $sdc_file"
     }
     set channel [open $sdc_file w]
     puts -nonewline $channel $text

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_lef_pins.py: south pin order of the LEF against the DEF
+# check_lef_pins.py: LEF pins against the interface and the DEF
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -40,8 +40,8 @@ def place_rect(rect, origin, orient):
 # ----------------------------------------------------------------------------
 
 def read_def_pins(path):
-    """Design name, die box and pin shapes in microns, from the header and
-    the PINS section only."""
+    """Design name, die box, pin shapes in microns and supply pin names, from
+    the header and the PINS section only."""
     design = None
     units = None
     die = None
@@ -75,6 +75,7 @@ def read_def_pins(path):
 
     die = tuple(value / units for value in die)
     pins = {}
+    supplies = set()
     for statement in " ".join(text).split(";"):
         tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
         if not tokens:
@@ -93,7 +94,11 @@ def read_def_pins(path):
                 if ports[-1][0]:
                     ports.append([[], None, None])
                 position += 2
-            elif keyword in ("NET", "DIRECTION", "USE"):
+            elif keyword == "USE":
+                if tokens[position + 2] in ("POWER", "GROUND"):
+                    supplies.add(name)
+                position += 3
+            elif keyword in ("NET", "DIRECTION"):
                 position += 3
             elif keyword == "SPECIAL":
                 position += 2
@@ -117,7 +122,7 @@ def read_def_pins(path):
                 raise ParseError(f"{name}: pin is not placed")
             shapes.extend(place_rect(rect, origin, orient) for rect in rects)
         pins[name] = shapes
-    return design, die, pins
+    return design, die, pins, supplies
 
 
 # ----------------------------------------------------------------------------
@@ -125,7 +130,8 @@ def read_def_pins(path):
 # ----------------------------------------------------------------------------
 
 def read_lef_pins(path, macro_name):
-    """Size and pin shapes of one macro, in microns from its origin."""
+    """Size, pin shapes in microns from the origin and supply pin names of
+    one macro."""
     with open(path) as handle:
         text = "".join(line.split("#")[0] + "\n" for line in handle)
     tokens = re.findall(r";|[^\s;]+", text)
@@ -145,6 +151,7 @@ def read_lef_pins(path, macro_name):
 
     size = None
     pins = {}
+    supplies = set()
     while position < len(tokens):
         head = tokens[position]
         if head == "END" and tokens[position + 1] == macro_name:
@@ -165,6 +172,8 @@ def read_lef_pins(path, macro_name):
                     if len(values) != 4:
                         raise ParseError(f"{name}: RECT not read: {' '.join(words)}")
                     shapes.append(tuple(float(value) for value in values))
+                elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    supplies.add(name)
                 elif words[0] in ("POLYGON", "VIA"):
                     raise ParseError(f"{name}: {words[0]} shapes are not read")
             position += 2
@@ -176,28 +185,105 @@ def read_lef_pins(path, macro_name):
         raise ParseError(f"macro {macro_name} has no END")
     if size is None:
         raise ParseError(f"macro {macro_name} has no SIZE")
-    return size, pins
+    return size, pins, supplies
+
+
+# ----------------------------------------------------------------------------
+# Interface
+# ----------------------------------------------------------------------------
+
+# South edge, west to east. Each entry is a port or a pair of ports whose
+# bits alternate. Every other port of the interface is on the west edge,
+# south to north, in the order of the port table.
+SOUTH_GROUPS = [
+    "m_tdata", "m_tkeep", "m_tdest", "m_tlast",
+    ("s0_tdata", "s1_tdata"), ("s0_tdest", "s1_tdest"), ("s0_tlast", "s1_tlast"),
+    "m_tvalid", "m_tready", "s0_tvalid", "s0_tready", "s1_tvalid", "s1_tready",
+]
+
+
+def read_interface_ports(path):
+    """Port names and widths of the port table, in the table's order."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        if line.split()[:3] == ["Port", "Dir", "Width"]:
+            break
+    else:
+        raise ParseError(f"{path}: no port table")
+    if not lines[index + 1].startswith("="):
+        raise ParseError(f"{path}: port table header not closed")
+    ports = []
+    for line in lines[index + 2:]:
+        if line.startswith("="):
+            break
+        words = line.split()
+        if len(words) < 3 or words[1] not in ("in", "out") or not words[2].isdigit():
+            raise ParseError(f"{path}: port row not read: {line.strip()}")
+        ports.append((words[0], int(words[2])))
+    else:
+        raise ParseError(f"{path}: port table not closed")
+    return ports
+
+
+def port_bits(name, width):
+    return [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+
+
+def expected_edges(ports):
+    widths = dict(ports)
+    named = set()
+    south = []
+    for group in SOUTH_GROUPS:
+        names = group if isinstance(group, tuple) else (group,)
+        for name in names:
+            if name not in widths:
+                raise ParseError(f"south edge port {name} is not in the interface")
+            named.add(name)
+        bits = [port_bits(name, widths[name]) for name in names]
+        if len({len(column) for column in bits}) != 1:
+            raise ParseError(f"ports {' '.join(names)} differ in width")
+        south.extend(bit for row in zip(*bits) for bit in row)
+    west = [bit for name, width in ports if name not in named for bit in port_bits(name, width)]
+    return south, west
 
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-def south_order(pins, edge_y, tolerance):
-    """Names of the pins with a shape on the south edge, west to east."""
-    found = []
+def edge_orders(pins, box, tolerance):
+    """Pins of the south and west edges in order, and pins lying elsewhere."""
+    llx, lly, urx, ury = box
+    south = []
+    west = []
+    elsewhere = []
     for name, shapes in pins.items():
-        on_edge = [shape for shape in shapes if abs(shape[1] - edge_y) <= tolerance]
-        if on_edge:
-            found.append((min((shape[0] + shape[2]) / 2 for shape in on_edge), name))
-    found.sort()
-    return [name for _, name in found]
+        if not shapes:
+            elsewhere.append(name)
+        elif all(abs(shape[1] - lly) <= tolerance for shape in shapes):
+            south.append((min((shape[0] + shape[2]) / 2 for shape in shapes), name))
+        elif all(abs(shape[0] - llx) <= tolerance for shape in shapes):
+            west.append((min((shape[1] + shape[3]) / 2 for shape in shapes), name))
+        else:
+            elsewhere.append(name)
+    return [name for _, name in sorted(south)], [name for _, name in sorted(west)], sorted(elsewhere)
+
+
+def compare_order(label, expected, found):
+    if expected == found:
+        return None
+    for index, (want, have) in enumerate(zip(expected, found)):
+        if want != have:
+            return f"{label} pin {index} is {have}, the interface has {want}"
+    return f"{label} has {len(found)} pins, the interface {len(expected)}"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="South pin order of a LEF abstract against its DEF.")
+    parser = argparse.ArgumentParser(description="LEF pins against the interface and the DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--report")
     parser.add_argument("--tolerance", type=float, default=0.001, help="um")
     args = parser.parse_args()
@@ -205,44 +291,70 @@ def main():
     lines = []
     failures = []
     try:
-        design, die, def_pins = read_def_pins(args.def_file)
-        size, lef_pins = read_lef_pins(args.lef, design)
+        expected_south, expected_west = expected_edges(read_interface_ports(args.interface))
+        design, die, def_pins, def_supplies = read_def_pins(args.def_file)
+        size, lef_pins, lef_supplies = read_lef_pins(args.lef, design)
     except (OSError, ParseError, ValueError, IndexError) as error:
         print(f"check_lef_pins: FAIL, not read: {error}")
         return 1
 
+    # Size and pin set
     die_size = (die[2] - die[0], die[3] - die[1])
     lines.append(f"design            {design}")
     lines.append(f"DEF die           {die_size[0]:.3f} x {die_size[1]:.3f} um")
     lines.append(f"LEF size          {size[0]:.3f} x {size[1]:.3f} um")
-    lines.append(f"DEF pins          {len(def_pins)}")
-    lines.append(f"LEF pins          {len(lef_pins)}")
     if any(abs(a - b) > args.tolerance for a, b in zip(size, die_size)):
         failures.append("LEF size differs from the DEF die")
 
-    missing = sorted(set(def_pins) - set(lef_pins))
-    extra = sorted(set(lef_pins) - set(def_pins))
-    if missing:
-        failures.append(f"{len(missing)} DEF pins missing from the LEF, first {missing[0]}")
-    if extra:
-        failures.append(f"{len(extra)} LEF pins not in the DEF, first {extra[0]}")
+    # The supply pins are straps over the whole block and are left out.
+    def_pins = {name: shapes for name, shapes in def_pins.items() if name not in def_supplies}
+    lef_pins = {name: shapes for name, shapes in lef_pins.items() if name not in lef_supplies}
+    if def_supplies != lef_supplies:
+        failures.append(f"supply pins differ, DEF {' '.join(sorted(def_supplies))}, "
+                        f"LEF {' '.join(sorted(lef_supplies))}")
+    lines.append(f"supply pins       {' '.join(sorted(lef_supplies))}")
 
-    def_south = south_order(def_pins, die[1], args.tolerance)
-    lef_south = south_order(lef_pins, 0.0, args.tolerance)
-    lines.append(f"DEF south pins    {len(def_south)}")
-    lines.append(f"LEF south pins    {len(lef_south)}")
-    if not def_south:
-        failures.append("no pin on the south edge of the DEF")
-    if def_south:
-        lines.append(f"west end          {def_south[0]}")
-        lines.append(f"east end          {def_south[-1]}")
-    if def_south != lef_south:
-        for index, (expected, found) in enumerate(zip(def_south, lef_south)):
+    interface_pins = set(expected_south) | set(expected_west)
+    lines.append(f"interface pins    {len(interface_pins)}")
+    for label, pins in (("DEF", def_pins), ("LEF", lef_pins)):
+        lines.append(f"{label} pins          {len(pins)}")
+        missing = sorted(interface_pins - set(pins))
+        extra = sorted(set(pins) - interface_pins)
+        if missing:
+            failures.append(f"{len(missing)} interface pins missing from the {label}, first {missing[0]}")
+        if extra:
+            failures.append(f"{len(extra)} {label} pins not in the interface, first {extra[0]}")
+
+    # Edges and order, the LEF against the DEF first
+    lef_box = (0.0, 0.0, size[0], size[1])
+    orders = {}
+    for label, pins, box in (("DEF", def_pins, die), ("LEF", lef_pins, lef_box)):
+        orders[label] = edge_orders(pins, box, args.tolerance)
+    for edge, column in (("south", 0), ("west", 1)):
+        def_order = orders["DEF"][column]
+        lef_order = orders["LEF"][column]
+        for index, (expected, found) in enumerate(zip(def_order, lef_order)):
             if expected != found:
-                failures.append(f"south pin {index} is {found} in the LEF and {expected} in the DEF")
+                failures.append(f"{edge} pin {index} is {found} in the LEF and {expected} in the DEF")
                 break
         else:
-            failures.append("the LEF and DEF have different numbers of south pins")
+            if len(def_order) != len(lef_order):
+                failures.append(f"the LEF and DEF have different numbers of {edge} pins")
+
+    for label in ("DEF", "LEF"):
+        south, west, elsewhere = orders[label]
+        lines.append(f"{label} south pins    {len(south)}")
+        lines.append(f"{label} west pins     {len(west)}")
+        if elsewhere:
+            failures.append(f"{len(elsewhere)} {label} pins off the south and west edges, first {elsewhere[0]}")
+        for edge, expected, found in (("south", expected_south, south), ("west", expected_west, west)):
+            failure = compare_order(f"{label} {edge}", expected, found)
+            if failure:
+                failures.append(failure)
+    lines.append(f"south, west end   {expected_south[0]}")
+    lines.append(f"south, east end   {expected_south[-1]}")
+    lines.append(f"west, south end   {expected_west[0]}")
+    lines.append(f"west, north end   {expected_west[-1]}")
 
     lines.extend(f"error             {failure}" for failure in failures)
     lines.append(f"check_lef_pins: {'FAIL' if failures else 'PASS'}")
