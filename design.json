@@ -65,7 +65,7 @@
   "plusargs": [
    "+test=workload",
    "+test=mbist",
-   "+test=mbist_fault +stuck_macro=u_lane_gen[2].u_lane.u_sel_fifo.u_sram +stuck_addr=127 +stuck_bit=5 +stuck_value=1",
+   "+test=mbist_fault +stuck_macro=u_lane_gen[2].u_lane.u_sel_fifo.u_sram,u_lane_gen[0].u_lane.u_col_gen[3].u_column.u_sram,u_lane_gen[5].u_lane.u_run_fifo.u_sram,u_egress.u_stage_gen[1].u_sram +stuck_addr=127,0,255,63 +stuck_bit=5,63,0,255 +stuck_value=1,0,1,0 +transition_macro=u_lane_gen[3].u_lane.u_col_gen[1].u_column.u_sram,u_egress.u_stage_gen[0].u_sram +transition_addr=128,32 +transition_bit=31,200 +transition_dir=rise,fall",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=resets",

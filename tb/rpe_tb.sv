@@ -1736,6 +1736,28 @@ module rpe_tb;
     return text.substr(at + key.len(), at + key.len()).atoi();
   endfunction
 
+  function automatic string list_item(input string list, input int index);
+    int first;
+    int count;
+    first = 0;
+    count = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (count == index) return list.substr(first, i - 1);
+        count++;
+        first = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic int list_length(input string list);
+    int count;
+    count = 1;
+    for (int i = 0; i < list.len(); i++) if (list[i] == ",") count++;
+    return count;
+  endfunction
+
   function automatic int macro_bit(input string path);
     int lane;
     int column;
@@ -1945,24 +1967,36 @@ module rpe_tb;
   task automatic test_mbist(input bit with_fault);
     logic [79:0]       status;
     logic [MACROS-1:0] expected;
+    string             stuck;
+    string             transition;
+    string             faults;
     string             macro;
     int                bit_index;
 
+    // Faults, one macro per list entry
     expected = '0;
     if (with_fault) begin
-      macro = "";
-      if (!$value$plusargs("stuck_macro=%s", macro)) begin
-        fail("mbist_fault needs +stuck_macro");
+      stuck = "";
+      transition = "";
+      void'($value$plusargs("stuck_macro=%s", stuck));
+      void'($value$plusargs("transition_macro=%s", transition));
+      if (stuck == "" && transition == "") begin
+        fail("mbist_fault needs +stuck_macro or +transition_macro");
         return;
       end
-      bit_index = macro_bit(macro);
-      if (bit_index < 0) begin
-        fail({"no macro matches +stuck_macro=", macro});
-        return;
+      faults = {stuck, ",", transition};
+      for (int entry = 0; entry < list_length(faults); entry++) begin
+        macro = list_item(faults, entry);
+        if (macro == "") continue;
+        bit_index = macro_bit(macro);
+        if (bit_index < 0) begin
+          fail({"no macro matches ", macro});
+          return;
+        end
+        expected[bit_index] = 1'b1;
+        note($sformatf("fault in %s, status bit %0d", macro, bit_index));
       end
-      expected[bit_index] = 1'b1;
       mbist_fail_allowed = 1'b1;
-      note($sformatf("fault in %s, status bit %0d", macro, bit_index));
     end
 
     power_up(1'b1);
@@ -1995,8 +2029,13 @@ module rpe_tb;
     wait_core_released();
     mbist_fail_allowed = 1'b0;
     configure(2);
-    set_ready(0, 100, 0, 0, 1, 1);
-    probe_lanes("functional traffic after MBIST");
+
+    // A planted fault stays in its macro and can corrupt traffic, so a run
+    // with faults only checks that the core reset cleared the fail bits.
+    if (!with_fault) begin
+      set_ready(0, 100, 0, 0, 1, 1);
+      probe_lanes("functional traffic after MBIST");
+    end
     capture_status(status);
     check_status(status, '0, "after MBIST and a core reset");
   endtask
