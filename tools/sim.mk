@@ -26,7 +26,7 @@ MODEL_FILES := $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
 SIM_CMD = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
           --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
-.PHONY: sim sim-all reset-check sim-files
+.PHONY: sim sim-all mbist-sweep reset-check sim-files
 
 sim-files:
 	@mkdir -p $(SIM_DIR)/logs
@@ -58,6 +58,24 @@ sim-all: sim-files
 	done < $(SIM_DIR)/runs.txt; \
 	echo "$$count runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# MBIST fault sweep
+# ----------------------------------------------------------------------------
+
+# One fault a run in every macro, outside CI. Each simulation is given one
+# thread, but poppy keeps a second one busy beside it, so two runs at once
+# already fill four cores. SWEEP_ARGS passes options of the script, such as
+# --only or --runs.
+SWEEP_JOBS    ?= 2
+SWEEP_TIMEOUT ?= 120
+SWEEP_ARGS    ?=
+
+mbist-sweep: sim-files
+	@set -f; python3 tools/mbist_sweep.py --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) \
+	  --logs $(SIM_DIR)/sweep $(SWEEP_ARGS) -- \
+	  $(SIM_TOOL) sim --threads 1 --build-threads 1 --cache $(SIM_DIR)/cache \
+	  -f $(SIM_DIR)/bench.f --top $$($(BENCH) top) --seed $(SEED) +period_ns=$(SIM_PERIOD)
 
 # ----------------------------------------------------------------------------
 # Reset check
