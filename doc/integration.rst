@@ -328,7 +328,7 @@ build folder in 190 s. A single view is rebuilt by its own target
 ==========================  ============================================================
 File                        Content
 ==========================  ============================================================
-``rpe_top.gds``             Layout with fill, the SRAMs as their abstracts
+``rpe_top.gds``             Layout with fill, each SRAM an empty cell at its place
 ``rpe_top.v``               Routed netlist with the scan chains and the lockup latch,
                             without fill and tap cells
 ``rpe_top.lef``             Abstract, pins as placed, every layer that the block uses
@@ -342,8 +342,19 @@ File                        Content
 MODE is ``func``, ``mbist`` or ``shift``, and CORNER is ``slow`` (SS),
 ``typical`` (TT) or ``fast`` (FF).
 
-Three points need care. The SRAMs have no layout of their own, and the GDS
-carries their abstracts, which the SRAM layouts must replace in the tile.
+``make views`` also checks each view against the routed flow and stops on a
+failure. The SDC of each mode is read back with the netlist and SPEF views
+at SS and FF and must give the flow's worst setup and hold within 0.1 ps.
+The Liberty models are compared with the flat port timing at every corner
+and mode, in a table written beside them. The LEF must have the die's size
+and every pin in the order of section 2. The netlist is copied only after
+its equivalence with the RTL is proved with ``scan_en`` held at 0, and the
+GDS must equal the signed-off stream.
+
+Three points need care. The SRAMs have no layout of their own and are
+empty cells in the GDS, which the SRAM layouts must fill in the tile. The
+design's M4 wires end 40 nm from the SRAMs' M4 supply stripes, which the
+SRAM layouts must allow for.
 The platform's extraction rules hold a single model, so the three SPEF files
 are extracted alike. The Liberty models cover ``func`` only, and ``mbist``
 and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
@@ -369,15 +380,16 @@ table when that line is removed.
      - 472 markers in the 159 of 792 windows checked
      - 0 markers
      - Each marker lies inside an SRAM abstract, between its own M4 signal
-       pin and its M4 supply stripe 24 nm away on the same track. No
-       routing change can remove them, and the rule must be checked again
-       on the SRAM layouts.
+       pin and its own M4 supply stripe 24 nm away on the same track, as
+       the DRC draws the abstract. The design's wires keep 40 nm from the
+       stripes. The rule must be checked again on the SRAM layouts.
    * - Merge rate
      - ``rpe:goals:bench_segments_per_lane_cycle``
      - 0.999 segments per lane cycle
      - 1.0
-     - A column draining an SRAM backlog loses about one cycle in 200. The
-       RTL is frozen.
+     - The merge forms a segment in every lane cycle of the window. The
+       window's ends fall at different points of the ports' closed
+       stretches, so the lanes hold 36 segments fewer at its end.
 
 Power, IR drop and the slack of paths through an SRAM rest on the
 typical-only SRAM views and the macro powers of the requirements, so they

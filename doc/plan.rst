@@ -679,8 +679,11 @@ Run                 What it covers
                     power.
 ``mbist``           March C- on fault-free models, all 38 fail bits clear, fail bits read by a capture with
                     ``mbist_mode`` high. Prints ``FIGURE mbist_cycles``.
-``mbist_fault``     A stuck-at bit at address 127 of one selection queue, and one in a column SRAM, each setting
-                    only its own fail bit and ``mbist_fail``.
+``mbist_fault``     Stuck-at bits in a selection queue, a column SRAM, an output-run SRAM and a staging bank
+                    (bit 255), and transition faults in a column SRAM (cannot rise) and a staging bank (cannot
+                    fall), setting exactly their six fail bits and ``mbist_fail``. ``make mbist-sweep``, outside
+                    CI, plants one fault at a time in each of the 38 macros (first, middle and last address, a
+                    low, a high and the top bit, stuck-at 0 and 1, cannot rise and cannot fall).
 ``random``          Seeds 1 and 2. Random legal traffic with random back-pressure on both sides, heavy skew
                     between columns in row order, one port paused for 500 cycles, bad-lane beats.
 ``resets``          Each reset alone and both together in mid-traffic at their minimum lengths, from a random

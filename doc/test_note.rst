@@ -94,8 +94,10 @@ The figures above come from the runs and targets below.
 Figure                      Run                             Target
 ==========================  ==============================  ===============================
 MBIST, 2,570 cycles         19, testbench run ``mbist``     ``make sim TEST=mbist``
-MBIST fault detection       19, testbench run               ``make sim TEST=mbist_fault``
-                            ``mbist_fault``
+MBIST fault detection       24, testbench run               ``make sim TEST=mbist_fault``
+                            ``mbist_fault``, six macros
+Every macro, 1,368 faults   23, all caught, each by its     ``make mbist-sweep``
+                            own fail bit alone
 Chain lengths               19, and 15 for each chain       ``make scan-check``
 Shift through every chain   19, routed netlist              ``make scan-check``
 Mode constraints            19, hand-off views              ``make sdc``

@@ -32,6 +32,8 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 19   5f0452a   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r10_clean_signoff.rst
 20   f489f1d   bench      \-               \-               \-          \-        \-    \-         \-       \-            r11_merge_window.rst
 21   7e907ce   finish     \-               \-               \-          \-        \-    \-         \-       \-            r12_sram_pin_ends.rst
+23   d334167   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
+24   c592ecf   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -48,7 +50,10 @@ again on the routes of run 17, which repairs the design rules of the scan
 enable and BIST mode nets. Run 19 is the whole rebuild by ``make signoff``
 from a clean checkout of 5f0452a. Run 20 traces the merge of the workload
 run in the simulator. Run 21 runs the finish stage and the GDS merge of
-commit 7e907ce again on the routes of run 19, with DRC and LVS. Routed slack in this table is the flow's own
+commit 7e907ce again on the routes of run 19, with DRC and LVS. Run 22 is
+the whole rebuild by ``make signoff`` from a clean checkout of a3b8eb7
+(r13_closing_run.rst). Run 23 is the MBIST fault sweep, and run 24 the
+bench, coverage and mutants with the new fault run. Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
