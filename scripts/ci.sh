@@ -35,7 +35,13 @@ step() {
 
 step model       python3 model/test_model.py
 step cases       bash -c 'python3 model/gen_cases.py > build/ci/gen.txt && git diff --quiet --exit-code tests/cases'
-step signoff_rtl signoff run signoff/rpe.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rtl
+
+# The sign-off of the sources runs beside the flow and is judged after it.
+rm -f build/ci/signoff_rtl.status
+( signoff run signoff/rpe.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rtl \
+    > build/ci/signoff_rtl_run.log 2>&1
+  echo $? > build/ci/signoff_rtl.status ) &
+signoff_rtl_job=$!
 
 # ----------------------------------------------------------------------------
 # Flow at full size
@@ -49,6 +55,9 @@ step timing      make check-timing
 step stripes     make check-sram-stripes
 step early       signoff run signoff/rpe.toml --early build/pnr/2_place.def --out build/ci/signoff_early
 step equivalence make equiv EQUIV_NETLIST=build/pnr/6_final.v
+
+wait "$signoff_rtl_job"
+step signoff_rtl bash -c 'cat build/ci/signoff_rtl_run.log && test "$(cat build/ci/signoff_rtl.status)" = 0'
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
