@@ -375,14 +375,6 @@ table when that line is removed.
      - Figure (run 19)
      - Limit
      - Cause and effect in the tile
-   * - DRC rule M4.S.2, 40 nm end-to-end M4 spacing
-     - ``rpe:drc:rule/M4.S.2``
-     - 472 markers in the 159 of 792 windows checked
-     - 0 markers
-     - Each marker lies inside an SRAM abstract, between its own M4 signal
-       pin and its own M4 supply stripe 24 nm away on the same track, as
-       the DRC draws the abstract. The design's wires keep 40 nm from the
-       stripes. The rule must be checked again on the SRAM layouts.
    * - Merge rate
      - ``rpe:goals:bench_segments_per_lane_cycle``
      - 0.999 segments per lane cycle

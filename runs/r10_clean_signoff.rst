@@ -74,11 +74,11 @@ to the pin overlaps the pin and adds no gap of its own. No routing or
 placement change can move the abstract's shapes, so the item stays open in
 signoff/pending, to be judged again on the SRAMs' own layouts.
 
-Correction (run 21, r12_sram_pin_ends.rst): the router's wire did not add a
-gap of its own, but it covered the whole pin, so the design's metal stood
-24 nm from the stripe too. The finish stage now ends those wires 40 nm from
-the stripe. The markers that stay lie between the abstract's own pin and
-stripe.
+Correction (runs 21 and 22, r12_sram_pin_ends.rst): the router's wire
+covered the whole pin, so the design's metal stood 24 nm from the stripe
+too. The finish stage now ends those wires 40 nm from the stripe, and the
+drc check of run 22 passes. A marker between one abstract's own pin and
+stripe is not judged.
 
 Clean rebuild and whole sign-off (run 19)
 =========================================

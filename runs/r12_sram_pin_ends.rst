@@ -64,19 +64,30 @@ east end (133.312 um), two shapes of the same abstract::
 3  Result
 =========
 
-The design's metal keeps the deck's spacing to every SRAM stripe, and the
-remaining markers lie between one abstract's own pin and stripe. No layout
-can move those, because any wire to the pin joins the pin's shape. The row
-in signoff/pending is therefore a ``tool:`` row, and
-scripts/check_sram_stripes.py stands in for the design's part of the rule
-in ``make signoff`` and in CI. The record of run 19 said that no routing
+In run 21 the deck still drew the same 12 markers in windows 0 to 29, since
+it draws the abstract's pin and stripe itself. Run 21 was stopped before
+``signoff`` had judged them, and the first reading of its window files took
+them for markers that ``signoff`` counts. The closing run (run 22,
+r13_closing_run.rst) gives the judgement: the drc check passes, 3 of 3
+items, with no M4.S.2 marker in violations.txt, and notes that nothing
+fails under the pending row. A marker between two shapes of one abstract is
+not judged, and before the change each such marker also had the design's
+wire end on one of its edges::
+
+  PASS  drc          3 of 3 items passed, 8740 s
+    note: 84569 markers lie in 13 rules that stock blocks break too, and are not judged
+    note: nothing fails under the pending row rpe:drc:rule/M4.S.2 in signoff 1.6d: remove the row if its fault is mended
+
+The row is out of signoff/pending. scripts/check_sram_stripes.py stays in
+``make signoff`` and in CI, because the router does not keep the deck's
+40 nm M4 end spacing on its own. The record of run 19 said that no routing
 change could remove the markers and that the router's wire added no gap of
-its own. The first part holds, but the router's wire did stand 24 nm from
-the stripe, which the change above corrects.
+its own. Both were wrong: the router's wire stood 24 nm from the stripe,
+and ending it 40 nm away clears the rule.
 
 4  Not checked
 ==============
 
 The DRC of run 21 was stopped after 30 of its 159 windows, once the closing
-run was started. The whole count of the changed layout comes from that run
-(r13_closing_run.rst).
+run had started. Run 22 checked all 159, the same windows as run 19. The
+empty SRAM cells alone (section 1) were not judged by a whole drc check.

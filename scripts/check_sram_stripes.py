@@ -3,11 +3,11 @@
 # check_sram_stripes.py: routed M4 clear of the SRAM supply stripes
 # ----------------------------------------------------------------------------
 
-# The DRC of sign-off also judges the gap between an SRAM abstract's own M4
-# pin and its own M4 stripe, which no layout can change. This check judges
-# only the design's metal: every M4 wire, via enclosure and patch of the
-# routed DEF must keep the deck's 40 nm horizontal spacing from every M4
-# supply stripe of every SRAM.
+# The router keeps the LEF's 24 nm spacing to wide metal, not the deck's
+# 40 nm M4 end spacing, so nothing in the flow holds the design's wires to
+# the SRAMs' M4 stripes but this check. Every M4 wire, via enclosure and
+# patch of the routed DEF must keep 40 nm horizontally from every M4 supply
+# stripe of every SRAM.
 
 import argparse
 import re
