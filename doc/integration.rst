@@ -24,10 +24,10 @@ Supply pins             VDD and VSS straps on M7, full core height
 Layers used             M1 to M7, with M8 and M9 left to the tile
 ======================  ========================================================
 
-The block is not signed off. Run 19, the last full sign-off run, rebuilt
-everything with ``make signoff`` from a clean checkout of commit 5f0452a and
-ended with the two open items of section 10. Every measured figure in these
-notes comes from run 19.
+The block is not signed off. Run 22, the closing sign-off run, rebuilt
+everything with ``make signoff`` from a clean checkout of commit a3b8eb7 and
+ended with the one open item of section 10. Its figures equal those of run
+19 in every row below, so the notes name run 19 where that run made them.
 
 2  Abutment with the data mover
 ===============================
@@ -362,7 +362,7 @@ and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
 10  Open items
 ==============
 
-The items below are open after run 19. Each has a line of its own, under
+The item below is open after run 22. Each has a line of its own, under
 the key given, in the sign-off's list of pending items, and leaves this
 table when that line is removed.
 
@@ -372,7 +372,7 @@ table when that line is removed.
 
    * - Item
      - Key
-     - Figure (run 19)
+     - Figure (run 22)
      - Limit
      - Cause and effect in the tile
    * - Merge rate

@@ -32,8 +32,10 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 19   5f0452a   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r10_clean_signoff.rst
 20   f489f1d   bench      \-               \-               \-          \-        \-    \-         \-       \-            r11_merge_window.rst
 21   7e907ce   finish     \-               \-               \-          \-        \-    \-         \-       \-            r12_sram_pin_ends.rst
+22   a3b8eb7   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r13_closing_run.rst
 23   d334167   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
 24   c592ecf   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
+25   c592ecf   views      \-               \-               \-          \-        \-    \-         \-       \-            r13_closing_run.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and

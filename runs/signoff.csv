@@ -19,4 +19,4 @@ rpe,power_mw,247.841
 rpe,setup_slack_ns,0.008007
 rpe,synth_cells,107642
 rpe,timed_endpoints,230391
-rpe,wire_length_um,1.26989e+06
+rpe,wire_length_um,1.26988e+06
