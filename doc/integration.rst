@@ -24,10 +24,10 @@ Supply pins             VDD and VSS straps on M7, full core height
 Layers used             M1 to M7, with M8 and M9 left to the tile
 ======================  ========================================================
 
-The block is not signed off. Run 22, the closing sign-off run, rebuilt
-everything with ``make signoff`` from a clean checkout of commit a3b8eb7 and
-ended with the one open item of section 10. Its figures equal those of run
-19 in every row below, so the notes name run 19 where that run made them.
+The block is not signed off. Release 1.0 is commit f007901: run 26 rebuilt
+everything with ``make signoff`` from a clean checkout of it and ended with
+the one open item of section 10. Its figures equal those of runs 19 and 22
+in every row below, so the notes name run 19 where that run made them.
 
 2  Abutment with the data mover
 ===============================
@@ -320,8 +320,8 @@ their power is the macro power of the requirements.
 =================
 
 ``make views`` writes the views from the routed database of ``make flow``
-into build/views/. In run 19, ``make signoff`` rebuilt them from an empty
-build folder in 190 s. A single view is rebuilt by its own target
+into build/views/. In run 26, ``make signoff`` rebuilt and checked them from
+an empty build folder in 588 s. A single view is rebuilt by its own target
 (``make lef``, ``make liberty``, ``make spef``, ``make netlist``,
 ``make sdc`` or ``make views-gds``). The views are listed below.
 
@@ -362,7 +362,7 @@ and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
 10  Open items
 ==============
 
-The item below is open after run 22. Each has a line of its own, under
+The item below is open after run 26, release 1.0. Each has a line of its own, under
 the key given, in the sign-off's list of pending items, and leaves this
 table when that line is removed.
 
@@ -372,7 +372,7 @@ table when that line is removed.
 
    * - Item
      - Key
-     - Figure (run 22)
+     - Figure (run 26)
      - Limit
      - Cause and effect in the tile
    * - Merge rate

@@ -36,6 +36,7 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 23   d334167   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
 24   c592ecf   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
 25   c592ecf   views      \-               \-               \-          \-        \-    \-         \-       \-            r13_closing_run.rst
+26   f007901   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r15_release_1_0.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -55,7 +56,9 @@ run in the simulator. Run 21 runs the finish stage and the GDS merge of
 commit 7e907ce again on the routes of run 19, with DRC and LVS. Run 22 is
 the whole rebuild by ``make signoff`` from a clean checkout of a3b8eb7
 (r13_closing_run.rst). Run 23 is the MBIST fault sweep, and run 24 the
-bench, coverage and mutants with the new fault run. Routed slack in this table is the flow's own
+bench, coverage and mutants with the new fault run. Run 26 is release 1.0, the
+whole rebuild by ``make signoff`` from a clean checkout of f007901, with
+the hand-off views and their checks (r15_release_1_0.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
@@ -67,5 +70,5 @@ Run 2's overflow is the placer's routability estimate, runs 3, 7, 11, 14 and
 hold-repair delay cells and exclude fillers and taps.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` in run 19; later whole runs are judged
+written by ``signoff run --record`` in run 26; later whole runs are judged
 against it within 2%.

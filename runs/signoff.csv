@@ -15,7 +15,7 @@ rpe,exceptions,18
 rpe,hold_slack_ns,0.008981
 rpe,max_delays_ns,10.833
 rpe,period_ns,0.833
-rpe,power_mw,247.841
+rpe,power_mw,247.849
 rpe,setup_slack_ns,0.008007
 rpe,synth_cells,107642
 rpe,timed_endpoints,230391
