@@ -303,6 +303,37 @@ Each rate of the block holds for traffic inside the envelope given below.
 |                      | each kind per cycle.                                                   |
 +----------------------+------------------------------------------------------------------------+
 
+The segment rate is seen at the ports only while the merge back-pressures
+the inputs. A segment counts as formed once the runs that close it have been
+accepted, so the count over a window is the number of segments merged plus
+the change in the segments that the lanes hold but have not yet merged. The
+rate is therefore measured between two cycles that find every lane holding
+the same. Both are closings of the input ports, cycles in which
+``s0_tready`` and ``s1_tready`` are low after being high in the cycle
+before, because the ports close at one room threshold (section 3.2). The
+window ends at the last closing of the back-pressured stretch and starts at
+the first closing whose preceding 64 cycles of ``tready`` equal the 64
+cycles before the last one, so that both ends stand at the same point of the
+ports' pattern. It counts the cycles from its first closing up to the last
+one, and the cycle of the last closing is not counted. The measurement rules
+are listed below.
+
+=================================  ==================================================================
+Case                               Rule
+=================================  ==================================================================
+First closing of a stretch         Taken only where its history matches, because it follows the fill
+                                   from open ports and finds the lanes holding less than at later
+                                   closings
+Window under 90% of the stretch    The rate is taken over the whole phase, from its first accepted
+                                   beat to its last output beat, with the fill and drain, and so it
+                                   is where no closing matches. A lane that loses a merge cycle while
+                                   other lanes set the threshold keeps the loss in its own store, and
+                                   the ports show it only as a changed pattern.
+=================================  ==================================================================
+
+Inside the envelope the pattern is steady, and the lanes form one segment in
+every lane cycle of the window.
+
 7  Configuration ring
 =====================
 

@@ -675,8 +675,11 @@ Run                 What it covers
                     which two columns each take part in half of the segments. Prints
                     ``FIGURE segments_per_lane_cycle``, ``FIGURE ingress_runs_per_cycle``,
                     ``FIGURE egress_runs_per_cycle`` and ``FIGURE burst_segments_per_lane_cycle`` over stated
-                    steady windows, fails when a segment rate falls below 0.99, and gives the activity for
-                    power.
+                    steady windows, and gives the activity for power. The segment rates are measured between
+                    closings of the input ports with equal stores (Interface specification, section 6). The
+                    traffic lies inside the envelope, where one segment per lane cycle is promised, and such a
+                    window has no edge loss, so the run fails on any lane cycle without a segment in the merge
+                    and burst windows.
 ``mbist``           March C- on fault-free models, all 38 fail bits clear, fail bits read by a capture with
                     ``mbist_mode`` high. Prints ``FIGURE mbist_cycles``.
 ``mbist_fault``     Stuck-at bits in a selection queue, a column SRAM, an output-run SRAM and a staging bank

@@ -35,9 +35,11 @@ module rpe_tb;
   localparam int  MARK_FLOW      = 40;
   localparam int  STILL_CYCLES   = 100;
 
-  // One segment per lane and cycle inside the envelope, less 1% for the
-  // edges of the measuring window
-  localparam real SEGMENT_FLOOR  = 0.99;
+  // Cycles of tready history that two closings of the ports must share to
+  // stand at the same point of the ports' pattern. Must exceed the pattern's
+  // period, which is 20, 30 and 43 cycles in the back-pressured phases.
+  localparam int  PATTERN_CYCLES = 64;
+  localparam int  STEADY_PERCENT = 90;
 
   // ----------------------------------------------------------------------------
   // Ports of the block
@@ -1627,22 +1629,51 @@ module rpe_tb;
     note($sformatf("FIGURE ingress_runs_per_cycle %0.3f", real'(runs) / real'(best_length)));
   endtask
 
-  // Segments formed from accepted runs, per lane and cycle. While the merge
-  // back-pressures the ingress, the column storage stays full and the
-  // accepted runs follow the merge, so the window runs from the first to the
-  // last cycle of the phase in which a beat waited. Where beats waited too
-  // little for that, the column storage absorbed the surplus and the whole
-  // phase is used instead, from its first accepted beat to its last egress
-  // beat.
-  task automatic figure_segments(input int which, input string name, output real value);
+  function automatic bit ports_close(input int t);
+    return t > 0 && log_tready[t - 1] && !log_tready[t];
+  endfunction
+
+  function automatic bit same_history(input int a, input int b);
+    if (a < PATTERN_CYCLES || b < PATTERN_CYCLES) return 1'b0;
+    for (int k = 1; k <= PATTERN_CYCLES; k++) if (log_tready[a - k] != log_tready[b - k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Segments formed from accepted runs, per lane and cycle. A segment is
+  // counted once the runs that close it are accepted, so a window counts the
+  // segments merged plus the change in what the lanes hold unmerged. Both
+  // ends of the window must therefore find every lane holding the same. They
+  // are closings of the ports (tready high in the cycle before, low in this
+  // one), which happen at one room threshold: the last closing of the
+  // back-pressured stretch, and the first closing whose last PATTERN_CYCLES
+  // cycles of tready equal those before the last one. The first closing of a
+  // stretch follows the fill from open ports and finds the lanes holding
+  // less (19 cycles to the next closing in the workload's merge phase, not
+  // 20), so it is taken only where its history matches. Log cycles S to E of
+  // the window are counted, and the closing at E + 1 is not.
+  //
+  // A lane that loses a merge cycle while other lanes set the threshold
+  // keeps the loss in its own store, and the ports show it only as a changed
+  // pattern. A window that spans less than STEADY_PERCENT of the stretch, or
+  // none, therefore falls back to the whole phase, from its first accepted
+  // beat to its last egress beat.
+  task automatic figure_segments(input int which, input string name, output real value,
+                                 output longint segments, output longint lane_cycles);
     int     first;
     int     last;
     int     first_stall;
     int     last_stall;
     int     stalls;
     int     egress_last;
-    longint segments;
-    real    average;
+    int     open_at;
+    int     close_at;
+    int     closings;
+    bit     pressed;
+    bit     steady;
+    longint old_segments;
+    longint old_lane_cycles;
+    longint merged;
+
     first = phase_first(which);
     last = phase_last(which);
     while (first < last && log_fires[first] == 0) first++;
@@ -1658,22 +1689,60 @@ module rpe_tb;
     end
     stalls = 0;
     for (int t = first_stall; t <= last_stall && first_stall >= 0; t++) stalls += log_stall[t];
-    segments = log_segs[last] - (first > 0 ? log_segs[first - 1] : 0);
-    average = real'(segments) / real'((egress_last - first + 1) * LANES);
+    pressed = first_stall >= 0 && last_stall - first_stall >= 200 && stalls * 10 >= last_stall - first_stall;
 
-    if (first_stall >= 0 && last_stall - first_stall >= 200 && stalls * 10 >= last_stall - first_stall) begin
-      segments = log_segs[last_stall] - log_segs[first_stall];
-      note($sformatf("window %s: log cycles %0d to %0d, %0d cycles from the first to the last in which a beat waited (%0d such cycles)",
-                     name, first_stall + 1, last_stall, last_stall - first_stall, stalls));
-      value = real'(segments) / real'((last_stall - first_stall) * LANES);
-      note($sformatf("FIGURE %s %0.3f", name, value));
-      note($sformatf("%s over the whole phase, log cycles %0d to %0d: %0.3f", name, first, egress_last, average));
+    // Closings of the ports
+    open_at = -1;
+    close_at = -1;
+    closings = 0;
+    for (int t = first_stall; t <= last_stall && pressed; t++) begin
+      if (ports_close(t)) begin
+        closings++;
+        close_at = t;
+      end
+    end
+    for (int t = first_stall; t < close_at && pressed; t++) begin
+      if (ports_close(t) && same_history(t, close_at)) begin
+        open_at = t;
+        break;
+      end
+    end
+    steady = open_at >= 0 && (close_at - open_at) * 100 >= (last_stall - first_stall) * STEADY_PERCENT;
+
+    // Whole phase
+    if (!steady) begin
+      segments = log_segs[last] - (first > 0 ? log_segs[first - 1] : 0);
+      lane_cycles = longint'(egress_last - first + 1) * LANES;
+      value = real'(segments) / real'(lane_cycles);
+      if (open_at >= 0)
+        note($sformatf("%s: the ports' pattern is not steady, closings at the same point of it span only log cycles %0d to %0d of the back-pressured stretch, %0d to %0d",
+                       name, open_at, close_at, first_stall, last_stall));
+      note($sformatf("window %s: log cycles %0d to %0d, from the phase's first accepted beat to its last egress beat; beats waited in %0d cycles and the ports closed %0d times, with no two closings at the same point of a steady pattern",
+                     name, first, egress_last, stalls, closings));
+      note($sformatf("FIGURE %s %0.6f", name, value));
       return;
     end
-    note($sformatf("window %s: log cycles %0d to %0d, from the phase's first accepted beat to its last egress beat; beats waited in %0d cycles only, too few for a back-pressured window",
-                   name, first, egress_last, stalls));
-    value = average;
-    note($sformatf("FIGURE %s %0.3f", name, value));
+
+    segments = log_segs[close_at - 1] - log_segs[open_at - 1];
+    lane_cycles = longint'(close_at - open_at) * LANES;
+    value = real'(segments) / real'(lane_cycles);
+    note($sformatf("window %s: log cycles %0d to %0d, %0d cycles from a closing of the ports up to the closing at %0d, %0d segments in %0d lane cycles (%0d closings in the back-pressured stretch, log cycles %0d to %0d)",
+                   name, open_at, close_at - 1, close_at - open_at, close_at, segments, lane_cycles, closings,
+                   first_stall, last_stall));
+    note($sformatf("FIGURE %s %0.6f", name, value));
+
+    note($sformatf("%s over the whole phase, log cycles %0d to %0d: %0.6f", name, first, egress_last,
+                   real'(log_segs[last] - (first > 0 ? log_segs[first - 1] : 0)) / real'((egress_last - first + 1) * LANES)));
+
+    // Former window, from the first to the last cycle in which a beat waited.
+    // Its store change is the accepted count less the segments merged at the
+    // window's rate, so it assumes that rate up to both of its ends.
+    old_segments = log_segs[last_stall] - log_segs[first_stall];
+    old_lane_cycles = longint'(last_stall - first_stall) * LANES;
+    merged = longint'(value * real'(old_lane_cycles));
+    note($sformatf("old window %s: log cycles %0d to %0d, %0d cycles from the first to the last in which a beat waited, %0d segments in %0d lane cycles (%0.6f), store change %0d segments between its ends (accepted less merged at the rate above)",
+                   name, first_stall + 1, last_stall, last_stall - first_stall, old_segments, old_lane_cycles,
+                   real'(old_segments) / real'(old_lane_cycles), old_segments - merged));
   endtask
 
   // Records per cycle from 25% to 75% of the phase's records
@@ -1894,8 +1963,12 @@ module rpe_tb;
   endtask
 
   task automatic test_workload();
-    real merge_rate;
-    real burst_rate;
+    real    merge_rate;
+    real    burst_rate;
+    longint merge_segments;
+    longint merge_lane_cycles;
+    longint burst_segments;
+    longint burst_lane_cycles;
     power_up(1'b0);
     set_traffic(0, 1'b1, 0, 0);
     set_ready(0, 100, 0, 0, 1, 1);
@@ -1915,16 +1988,20 @@ module rpe_tb;
     figure_ingress(0);
     if (seg_total != longint'(case_meta[3]))
       fail($sformatf("workload: %0d segments formed from the accepted runs, the case counts %0d", seg_total, case_meta[3]));
-    figure_segments(1, "segments_per_lane_cycle", merge_rate);
+    figure_segments(1, "segments_per_lane_cycle", merge_rate, merge_segments, merge_lane_cycles);
     figure_egress(2);
-    figure_segments(3, "burst_segments_per_lane_cycle", burst_rate);
-    if (merge_rate < SEGMENT_FLOOR || burst_rate < SEGMENT_FLOOR)
-      fail($sformatf("workload: %0.3f and %0.3f segments per lane and cycle inside the envelope, floor %0.2f",
-                     merge_rate, burst_rate, SEGMENT_FLOOR));
+    figure_segments(3, "burst_segments_per_lane_cycle", burst_rate, burst_segments, burst_lane_cycles);
+
+    // One segment in every lane cycle inside the envelope
+    if (merge_segments != merge_lane_cycles || burst_segments != burst_lane_cycles)
+      fail($sformatf("workload: %0d segments in %0d lane cycles (merge) and %0d in %0d (burst), expected one per lane cycle",
+                     merge_segments, merge_lane_cycles, burst_segments, burst_lane_cycles));
   endtask
 
   task automatic test_hot_column();
-    real rate;
+    real    rate;
+    longint segments;
+    longint lane_cycles;
     power_up(1'b0);
     set_traffic(0, 1'b1, 0, 0);
     set_ready(0, 100, 0, 0, 1, 1);
@@ -1937,7 +2014,7 @@ module rpe_tb;
     wait_drained("hot_column");
     log_on = 1'b0;
     if (failed) return;
-    figure_segments(0, "hot_column_segments_per_lane_cycle", rate);
+    figure_segments(0, "hot_column_segments_per_lane_cycle", rate, segments, lane_cycles);
   endtask
 
   task automatic test_credit();
