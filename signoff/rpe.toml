@@ -168,3 +168,8 @@ build   = "python3 tests/cases/faults/lef_pin_swap.py build/views/rpe_top.lef"
 command = "python3 scripts/check_lef_pins.py --def build/pnr/6_final.def --lef build/views/rpe_top.lef"
 says    = "is s1_tdata[0] in the LEF and s0_tdata[0] in the DEF"
 needs   = ["build/views/rpe_top.lef", "build/pnr/6_final.def"]
+
+[[fault]]
+name    = "merge_skips_cycle"
+patch   = "tests/cases/faults/merge_skips_cycle.patch"
+fails   = "bench"
