@@ -6,6 +6,9 @@
 on the scan input of another, which cuts the first one's chain there.
 
 The copy serves only to see the scan shift check fail, and is never kept.
+The chain that is cut is found in the original netlist by following the
+scan path from the cut flip-flop to its scan output, and is written to
+--chain-file for the check of the failing run.
 """
 
 import argparse
@@ -14,6 +17,16 @@ import sys
 
 SCAN_FLOP = re.compile(r"^\s*SDFHx1_ASAP7_75t_\w+\s+(\S+)\s*\(", re.M)
 SCAN_INPUT = re.compile(r"\.SI\(([^()]*)\)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
+
+# Cells that pass the scan path on, with their input and output pins
+PASS_CELLS = [
+    (re.compile(r"^SDFH"), "SI", "QN"),
+    (re.compile(r"^(BUF|HB|INV)"), "A", "Y"),
+    (re.compile(r"^DLL"), "D", "Q"),
+]
 
 
 def scan_input(text, start):
@@ -24,12 +37,40 @@ def scan_input(text, start):
     return match
 
 
+def chain_of(text, start_net):
+    """Scan output reached from a net along scan inputs, buffers and latches"""
+    sinks = {}
+    for match in INSTANCE.finditer(text):
+        cell, pins = match.group(1), dict(PIN.findall(match.group(3)))
+        for pattern, into, out in PASS_CELLS:
+            if pattern.match(cell) and into in pins and out in pins:
+                sinks.setdefault(pins[into], []).append(pins[out])
+                break
+
+    reached = set()
+    seen = {start_net}
+    queue = [start_net]
+    while queue:
+        net = queue.pop()
+        port = SCAN_OUT.match(net)
+        if port:
+            reached.add(int(port.group(1)))
+        for out in sinks.get(net, []):
+            if out not in seen:
+                seen.add(out)
+                queue.append(out)
+    if len(reached) != 1:
+        sys.exit(f"the scan path from {start_net} reaches scan outputs {sorted(reached)}, not one")
+    return reached.pop()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--victim", type=int, default=1000, help="index of the scan flip-flop cut")
     parser.add_argument("--source", type=int, default=20000, help="index of the one whose SI net it takes")
+    parser.add_argument("--chain-file", help="where the number of the cut chain is written")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -45,9 +86,17 @@ def main():
     if old.group(1) == new.group(1):
         sys.exit("both scan inputs are on one net already")
 
+    output_pin = re.search(r"\.QN\(([^()]*)\)", text[victim.end():text.index(";", victim.end())])
+    if not output_pin:
+        sys.exit(f"no QN connection on {victim.group(1)}")
+    chain = chain_of(text, output_pin.group(1).strip())
+
     with open(args.output, "w") as out:
         out.write(text[:old.start(1)] + new.group(1) + text[old.end(1):])
-    print(f"scan cut: SI of {victim.group(1)} moved from {old.group(1)} to {new.group(1)}")
+    print(f"scan cut: SI of {victim.group(1)} moved from {old.group(1)} to {new.group(1)}, chain {chain}")
+    if args.chain_file:
+        with open(args.chain_file, "w") as out:
+            out.write(f"{chain}\n")
 
 
 if __name__ == "__main__":
