@@ -18,7 +18,7 @@ SCAN_ARGS     ?=
 SCAN_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SCAN_SOURCES  := tb/rpe_scan_tb.sv $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
 
-SCAN_CMD = timeout $(SCAN_TIMEOUT) $(SCAN_TOOL) sim --threads $(SCAN_THREADS) \
+SCAN_CMD = $(SIM_ENV) timeout $(SCAN_TIMEOUT) $(SCAN_TOOL) sim --threads $(SCAN_THREADS) \
            --build-threads $(SCAN_THREADS) -nospecify
 
 .PHONY: scan-check scan-check-cut
@@ -40,15 +40,18 @@ scan-check:
 	$(call scan_run,$(NETLIST_FINAL),$(SCAN_DIR)/final)
 
 # The same check on a copy with one chain cut must fail, and this target
-# passes only when it does.
+# passes only when the shift run itself reports the cut chain as broken. A
+# time-out or a crash of the simulator also fails scan-check, so its exit
+# status alone proves nothing.
 scan-check-cut:
 	@mkdir -p $(SCAN_DIR)/cut
-	@python3 scripts/scan_cut.py $(NETLIST_FINAL) $(SCAN_DIR)/cut/netlist_cut.v
+	@python3 scripts/scan_cut.py $(NETLIST_FINAL) $(SCAN_DIR)/cut/netlist_cut.v \
+	  --chain-file $(SCAN_DIR)/cut/chain.txt
 	@if $(MAKE) --no-print-directory scan-check NETLIST_FINAL=$(SCAN_DIR)/cut/netlist_cut.v \
 	      SCAN_DIR=$(SCAN_DIR)/cut; then \
 	  echo "scan check passed a cut chain"; exit 1; \
-	else \
-	  echo "scan check failed on the cut chain, as it must"; \
 	fi
+	@python3 scripts/check_scan_cut.py --log $(SCAN_DIR)/cut/final/scan_check.log \
+	  --chain-file $(SCAN_DIR)/cut/chain.txt --lengths $(REPORTS_DIR)/scan_chains.rpt
 
 .DEFAULT_GOAL := $(scan_including_goal)

@@ -23,7 +23,12 @@ SEED ?= 1
 BENCH        = python3 tools/bench_runs.py design.json
 MODEL_FILES := $(sort $(wildcard tb/macros/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v
 
-SIM_CMD = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
+# Every simulator run gets the same small environment, because the run time
+# of the shift check was seen to follow the process environment (section 5.4
+# of tools/README.rst).
+SIM_ENV = env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/tmp TMPDIR=/tmp LANG=C.UTF-8
+
+SIM_CMD = $(SIM_ENV) timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
           --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
 .PHONY: sim sim-all mbist-sweep reset-check sim-files
@@ -74,7 +79,7 @@ SWEEP_ARGS    ?=
 mbist-sweep: sim-files
 	@set -f; python3 tools/mbist_sweep.py --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) \
 	  --logs $(SIM_DIR)/sweep $(SWEEP_ARGS) -- \
-	  $(SIM_TOOL) sim --threads 1 --build-threads 1 --cache $(SIM_DIR)/cache \
+	  $(SIM_ENV) $(SIM_TOOL) sim --threads 1 --build-threads 1 --cache $(SIM_DIR)/cache \
 	  -f $(SIM_DIR)/bench.f --top $$($(BENCH) top) --seed $(SEED) +period_ns=$(SIM_PERIOD)
 
 # ----------------------------------------------------------------------------
@@ -98,3 +103,5 @@ reset-check: sim-files
 	[ $$failed -eq 0 ]
 
 .DEFAULT_GOAL := $(sim_including_goal)
+
+include tools/trace.mk
