@@ -325,22 +325,37 @@ an empty build folder in 588 s. A single view is rebuilt by its own target
 (``make lef``, ``make liberty``, ``make spef``, ``make netlist``,
 ``make sdc`` or ``make views-gds``). The views are listed below.
 
-==========================  ============================================================
-File                        Content
-==========================  ============================================================
-``rpe_top.gds``             Layout with fill, each SRAM an empty cell at its place
-``rpe_top.v``               Routed netlist with the scan chains and the lockup latch,
-                            without fill and tap cells
-``rpe_top.lef``             Abstract, pins as placed, every layer that the block uses
-                            blocked whole
-``rpe_top_MODE.sdc``        Constraints of one mode, read on the routed block and written
-                            back with the port references resolved, in ps
-``rpe_top_CORNER.lib``      Timing model of one corner in ``func`` mode
-``rpe_top_CORNER.spef``     Parasitics of one corner
-==========================  ============================================================
+==========================  ========  ===========  ==============================================
+File                        Size      Kept         Content
+==========================  ========  ===========  ==============================================
+``rpe_top.gds``             230 MB    built only   Layout with fill, each SRAM an empty cell at its
+                                                   place
+``rpe_top.v``               20 MB     built only   Routed netlist with the scan chains and the
+                                                   lockup latch, without fill and tap cells
+``rpe_top.lef``             141 kB    views/       Abstract, pins as placed, every layer that the
+                                                   block uses blocked whole
+``rpe_top_MODE.sdc``        429 kB    views/       Constraints of one mode, read on the routed
+                                                   block and written back with the port references
+                                                   resolved, in ps
+``rpe_top_CORNER.lib``      2.4 MB    views/       Timing model of one corner in ``func`` mode
+``rpe_top_CORNER.spef``     209 MB    built only   Parasitics of one corner
+==========================  ========  ===========  ==============================================
 
 MODE is ``func``, ``mbist`` or ``shift``, and CORNER is ``slow`` (SS),
 ``typical`` (TT) or ``fast`` (FF).
+
+The LEF, the Liberty models and the SDC files are committed in views/, so
+that integration can take them from the repository. The GDS, the netlist and
+the SPEF files are too large to commit and must be rebuilt by ``make views``.
+Each committed view begins with a line that names ``make views`` and the
+commit of the layout, which is the last commit that changed a source read by
+the layout stages. The views hold no date, and two rebuilds from the routed
+database of release 1.0 gave the same bytes. The committed views were written
+from that database and name commit 7e907ce, because no later commit up to
+release 1.0 changed a layout source. The sign-off check ``rebuilt`` compares
+each committed view with the one just built. After a committed change of the
+layout, ``make views-update`` rebuilds and checks the views and copies them
+into views/, where they are committed on their own.
 
 ``make views`` also checks each view against the routed flow and stops on a
 failure. The SDC of each mode is read back with the netlist and SPEF views

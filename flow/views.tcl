@@ -6,13 +6,13 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] timing_scenes.tcl]
 
 set view      $::env(VIEW)
-set views_dir $::env(VIEWS_DIR)
+set view_dir  $::env(VIEW_DIR)
 set routed_db $results_dir/6_final.odb
 
 if {$view ni {lef liberty spef sdc}} {
   error "unknown view $view"
 }
-file mkdir $views_dir
+file mkdir $view_dir
 
 # The platform's extraction rules hold a single model, so every corner is
 # extracted with model 0 until the rules gain others.
@@ -28,7 +28,7 @@ if {$view eq "lef"} {
 
   # Every layer that the block uses is blocked whole. Pins keep their
   # places, so the south edge keeps the data mover's order.
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -54,7 +54,7 @@ if {$view eq "liberty"} {
   write_timing_model \
     -library_name ${design_top}_$corner \
     -cell_name    $design_top \
-    $views_dir/${design_top}_$corner.lib
+    $view_dir/${design_top}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ if {$view eq "spef"} {
 
   define_process_corner -ext_model_index [dict get $rc_models $corner] $rc_rules_file
   extract_parasitics -ext_model_file $rc_rules_file {*}$fault_options
-  write_spef $views_dir/${design_top}_$corner.spef
+  write_spef $view_dir/${design_top}_$corner.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +105,7 @@ if {$view eq "sdc"} {
     set_mode $mode
     check_setup -verbose > $views_work/sdc_${mode}_checks.rpt
 
-    set sdc_file $views_dir/${design_top}_$mode.sdc
+    set sdc_file $view_dir/${design_top}_$mode.sdc
     write_sdc -mode $mode $sdc_file
 
     set channel [open $sdc_file]

@@ -44,6 +44,9 @@ step synth       ""                make synth
 step flow        ""                make flow
 step views       ""                make views
 
+# The committed views must equal the ones just built, headers included.
+step views_check ""                make views-check
+
 # The IR feed points follow the M7 straps of this layout.
 step ir_sources  ""                python3 scripts/ir_sources.py build/pnr/6_final.def signoff/rpe.sources.toml
 

@@ -173,3 +173,37 @@ needs   = ["build/views/rpe_top.lef", "build/pnr/6_final.def"]
 name    = "merge_skips_cycle"
 patch   = "tests/cases/faults/merge_skips_cycle.patch"
 fails   = "bench"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# Written by make views and copied into views/ by make views-update
+
+[[rebuilt]]
+committed = "views/rpe_top.lef"
+built     = "build/views/rpe_top.lef"
+
+[[rebuilt]]
+committed = "views/rpe_top_slow.lib"
+built     = "build/views/rpe_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/rpe_top_typical.lib"
+built     = "build/views/rpe_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/rpe_top_fast.lib"
+built     = "build/views/rpe_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/rpe_top_func.sdc"
+built     = "build/views/rpe_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/rpe_top_mbist.sdc"
+built     = "build/views/rpe_top_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/rpe_top_shift.sdc"
+built     = "build/views/rpe_top_shift.sdc"
