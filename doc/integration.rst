@@ -377,26 +377,12 @@ and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
 10  Open items
 ==============
 
-The item below is open after run 26, release 1.0. Each has a line of its own, under
-the key given, in the sign-off's list of pending items, and leaves this
-table when that line is removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 24 18 8 36
-
-   * - Item
-     - Key
-     - Figure (run 26)
-     - Limit
-     - Cause and effect in the tile
-   * - Merge rate
-     - ``rpe:goals:bench_segments_per_lane_cycle``
-     - 0.999 segments per lane cycle
-     - 1.0
-     - The merge forms a segment in every lane cycle of the window. The
-       window's ends fall at different points of the ports' closed
-       stretches, so the lanes hold 36 segments fewer at its end.
+No item is open in the sign-off's list of pending items. Release 1.0
+(run 26) had one, the merge rate, which read 0.999 segments per lane cycle
+because its window ended at another point of the ports' pattern than it
+began. The testbench now measures the rate between two closings of the
+ports with equal stores and gives 1.000000 (run 27). Release 1.1 has not
+yet been run, so the block is not signed off.
 
 Power, IR drop and the slack of paths through an SRAM rest on the
 typical-only SRAM views and the macro powers of the requirements, so they

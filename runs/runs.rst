@@ -37,6 +37,9 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 24   c592ecf   bench      \-               \-               \-          \-        \-    \-         \-       \-            r14_mbist_sweep.rst
 25   c592ecf   views      \-               \-               \-          \-        \-    \-         \-       \-            r13_closing_run.rst
 26   f007901   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r15_release_1_0.rst
+27   b3bd3a7   bench      \-               \-               \-          \-        \-    \-         \-       \-            r16_merge_trace.rst
+28   b3bd3a7   scan       \-               \-               \-          \-        \-    \-         \-       \-            r17_shift_environment.rst
+29   bb46676   views      \-               \-               \-          \-        \-    \-         \-       \-            r18_views_and_paths.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -58,7 +61,12 @@ the whole rebuild by ``make signoff`` from a clean checkout of a3b8eb7
 (r13_closing_run.rst). Run 23 is the MBIST fault sweep, and run 24 the
 bench, coverage and mutants with the new fault run. Run 26 is release 1.0, the
 whole rebuild by ``make signoff`` from a clean checkout of f007901, with
-the hand-off views and their checks (r15_release_1_0.rst). Routed slack in this table is the flow's own
+the hand-off views and their checks (r15_release_1_0.rst). Run 27 is the
+merge trace bench and the segment windows between closings of the ports.
+Run 28 is the shift check and the cut-chain check under a fixed simulator
+environment, on the netlist of run 26. Run 29 rebuilds the LEF, Liberty and
+SDC views with their headers from the routed database of run 26, and runs
+the changed sign-off checks on that layout. Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
