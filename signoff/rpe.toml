@@ -145,7 +145,7 @@ needs   = ["build/pnr/1_floorplan.def", "build/pnr/2_place.def"]
 name    = "port_register_off_tree"
 build   = "make layout-script SCRIPT=tests/cases/faults/port_register_off_tree.tcl"
 command = "make clock-check-routed"
-says    = "ps from the mean"
+says    = "slow: port register"
 needs   = ["build/pnr/5_eco.odb"]
 release = true
 
