@@ -381,8 +381,10 @@ No item is open in the sign-off's list of pending items. Release 1.0
 (run 26) had one, the merge rate, which read 0.999 segments per lane cycle
 because its window ended at another point of the ports' pattern than it
 began. The testbench now measures the rate between two closings of the
-ports with equal stores and gives 1.000000 (run 27). Release 1.1 has not
-yet been run, so the block is not signed off.
+ports with equal stores and gives 1.000000 (run 27). The release 1.1 run
+(run 30) passed every check but one, the project's own clock fault, whose
+text the clean clock report also prints. The text is corrected and the
+release run has not been made again, so the block is not signed off.
 
 Power, IR drop and the slack of paths through an SRAM rest on the
 typical-only SRAM views and the macro powers of the requirements, so they

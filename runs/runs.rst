@@ -40,6 +40,7 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 27   b3bd3a7   bench      \-               \-               \-          \-        \-    \-         \-       \-            r16_merge_trace.rst
 28   b3bd3a7   scan       \-               \-               \-          \-        \-    \-         \-       \-            r17_shift_environment.rst
 29   bb46676   views      \-               \-               \-          \-        \-    \-         \-       \-            r18_views_and_paths.rst
+30   fd5adaa   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r20_release_1_1.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -66,7 +67,9 @@ merge trace bench and the segment windows between closings of the ports.
 Run 28 is the shift check and the cut-chain check under a fixed simulator
 environment, on the netlist of run 26. Run 29 rebuilds the LEF, Liberty and
 SDC views with their headers from the routed database of run 26, and runs
-the changed sign-off checks on that layout. Routed slack in this table is the flow's own
+the changed sign-off checks on that layout. Run 30 is the release 1.1 run,
+the whole rebuild by ``make signoff`` with the release bars from a clean
+checkout of fd5adaa, whose routed DEF is byte for byte that of run 26. Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
