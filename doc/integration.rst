@@ -24,10 +24,12 @@ Supply pins             VDD and VSS straps on M7, full core height
 Layers used             M1 to M7, with M8 and M9 left to the tile
 ======================  ========================================================
 
-The block is not signed off. Release 1.0 is commit f007901: run 26 rebuilt
-everything with ``make signoff`` from a clean checkout of it and ended with
-the one open item of section 10. Its figures equal those of runs 19 and 22
-in every row below, so the notes name run 19 where that run made them.
+The block is signed off. Release 1.1 is commit cb5b1de: run 31 rebuilt
+everything with ``make signoff`` from a clean checkout of it, with the
+release bars, and ended SIGNOFF PASS. Its layout is byte for byte that of
+release 1.0 (commit f007901, run 26), and its figures equal those of runs
+19 and 22 in every row below, so the notes name run 19 where that run made
+them.
 
 2  Abutment with the data mover
 ===============================
@@ -320,8 +322,8 @@ their power is the macro power of the requirements.
 =================
 
 ``make views`` writes the views from the routed database of ``make flow``
-into build/views/. In run 26, ``make signoff`` rebuilt and checked them from
-an empty build folder in 588 s. A single view is rebuilt by its own target
+into build/views/. In run 31, ``make signoff`` rebuilt and checked them from
+an empty build folder in 568 s. A single view is rebuilt by its own target
 (``make lef``, ``make liberty``, ``make spef``, ``make netlist``,
 ``make sdc`` or ``make views-gds``). The views are listed below.
 
@@ -377,14 +379,12 @@ and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
 10  Open items
 ==============
 
-No item is open in the sign-off's list of pending items. Release 1.0
-(run 26) had one, the merge rate, which read 0.999 segments per lane cycle
-because its window ended at another point of the ports' pattern than it
-began. The testbench now measures the rate between two closings of the
-ports with equal stores and gives 1.000000 (run 27). The release 1.1 run
-(run 30) passed every check but one, the project's own clock fault, whose
-text the clean clock report also prints. The text is corrected and the
-release run has not been made again, so the block is not signed off.
+No item is open in the sign-off's list of pending items, and the release
+1.1 run (run 31) ended SIGNOFF PASS with the release bars. Release 1.0
+(run 26) had one open item, the merge rate, which read 0.999 segments per
+lane cycle because its window ended at another point of the ports' pattern
+than it began. The testbench now measures the rate between two closings of
+the ports with equal stores and gives 1.000000 (runs 27 and 31).
 
 Power, IR drop and the slack of paths through an SRAM rest on the
 typical-only SRAM views and the macro powers of the requirements, so they
