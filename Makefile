@@ -21,10 +21,10 @@ GDS_TECH     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS     ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_NO_CELLS ?= fakeram.*
 
-export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
+export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all ci signoff check-timing flow floorplan place cts route eco finish gds clock-check \
+.PHONY: all ci census signoff check-timing flow floorplan place cts route eco finish gds clock-check \
         clock-check-routed layout-script check-floorplan check-sram-stripes picture picture-routed \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -238,6 +238,21 @@ check-timing: $(RESULTS_DIR)/6_final.odb
 check-sram-stripes: $(RESULTS_DIR)/6_final.odb
 	$(PYTHON) scripts/check_sram_stripes.py --def $(RESULTS_DIR)/6_final.def \
 	  --lef $(TECH_LEF) $(MACRO_LEFS)
+
+# Census of a build that sign-off has run on: power by group, module and
+# gate, the cells the flow added, clock insertion by level and the derates
+# on the worst path of each class. CENSUS_BUILD names the build folder.
+CENSUS_BUILD ?= build
+CENSUS_DIR   ?= $(CENSUS_BUILD)/census
+
+census:
+	@mkdir -p $(CENSUS_DIR)
+	$(PYTHON) scripts/power_census.py $(CENSUS_BUILD) > $(CENSUS_DIR)/power.txt
+	$(PYTHON) scripts/cell_census.py --build $(CENSUS_BUILD) > $(CENSUS_DIR)/cells.txt
+	CLOCK_STAGE=5_eco CLOCK_LEVELS_REPORT=$(CENSUS_DIR)/clock_levels.txt \
+	  $(LAYOUT_TOOL) scripts/clock_levels.tcl > $(CENSUS_DIR)/clock_levels.log 2>&1
+	DERATE_REPORT=$(CENSUS_DIR)/derates.txt \
+	  $(LAYOUT_TOOL) scripts/derate_classes.tcl > $(CENSUS_DIR)/derates.log 2>&1
 
 # Checks of every landing
 ci:

@@ -315,8 +315,13 @@ Power on the workload, TT          247.8 mW    19, sign-off
 SRAM macros within it              200.9 mW    19, sign-off
 =================================  ==========  =============
 
-The figure is an estimate, because the SRAMs have typical views only and
-their power is the macro power of the requirements.
+The figure is an estimate, because the SRAMs have typical views only. The
+SRAM figure is the sum of two parts. The SRAM Liberty gives 128.7 mW, of
+which 122.7 mW is a clock-pin energy of 1.345 pJ charged on both edges of
+every cycle, whether the macro is selected or not. Sign-off adds to it the
+macro power of the requirements (2.0, 1.2 and 2.5 mW a macro, 72.2 mW in
+all), an estimate at full activity that also serves the IR-drop analysis
+(run 32).
 
 9  Hand-off views
 =================

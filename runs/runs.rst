@@ -42,6 +42,7 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 29   bb46676   views      \-               \-               \-          \-        \-    \-         \-       \-            r18_views_and_paths.rst
 30   fd5adaa   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r20_release_1_1.rst
 31   cb5b1de   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r21_release_1_1.rst
+32   cb5b1de   census     \-               \-               \-          \-        \-    \-         140,934  \-            r22_census_1_1.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -72,7 +73,8 @@ the changed sign-off checks on that layout. Run 30 is the release 1.1 run,
 the whole rebuild by ``make signoff`` with the release bars from a clean
 checkout of fd5adaa, whose routed DEF is byte for byte that of run 26.
 Run 31 is the same from commit cb5b1de, with the clock fault's text
-corrected, and gives the same DEF. Routed slack in this table is the flow's own
+corrected, and gives the same DEF. Run 32 is the census of release 1.1,
+made by the census scripts on the build of run 31. Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
