@@ -158,6 +158,7 @@ module rpe_column
   logic [MARK_W-1:0]                      mark_head;
   logic [MARK_W:0]                        mark_count;
   logic [MARK_W:0]                        mark_count_next;
+  logic                                   mark_clk;
   logic [MARK_W-1:0]                      mark_tail;
   logic [SEQ_W-1:0]                       first_mark;
   logic [SEQ_W-1:0]                       second_mark;
@@ -524,7 +525,14 @@ module rpe_column
     end
   end
 
-  always_ff @(posedge clk) begin
+  rpe_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (rst || mark_push),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
     if (mark_push) begin
       mark_seq[mark_tail] <= push_seq_next;
     end

@@ -32,12 +32,15 @@ module rpe_egress
 
   // Staging beats in use, in either bank. The beat tags do not fit the
   // 256-bit word and are held in flip-flops, which sets this depth.
-  localparam int STAGE_USED = 64;
-  localparam int PTR_W      = $clog2(STAGE_USED);
-  localparam int COUNT_W    = $clog2(STAGE_USED + 1);
-  localparam int STAGE_ADDR = $clog2(STAGE_DEPTH);
-  localparam int OUT_REGS   = 3;
-  localparam int LANE_W     = $clog2(LANES);
+  localparam int STAGE_USED  = 64;
+  localparam int PTR_W       = $clog2(STAGE_USED);
+  localparam int COUNT_W     = $clog2(STAGE_USED + 1);
+  localparam int STAGE_ADDR  = $clog2(STAGE_DEPTH);
+  localparam int OUT_REGS    = 3;
+  localparam int LANE_W      = $clog2(LANES);
+  localparam int TAG_GROUP   = 8;
+  localparam int TAG_GROUPS  = STAGE_USED / TAG_GROUP;
+  localparam int TAG_GROUP_W = $clog2(TAG_GROUP);
 
   typedef struct packed {
     logic               bank;
@@ -200,11 +203,27 @@ module rpe_egress
     end
   end
 
-  // Tags
-  always_ff @(posedge clk) begin
-    if (write) begin
-      tag_mem[write_ptr] <= '{bank: write_bank, kind: bus_in.kind, lane: bus_in.lane, last: bus_in.last,
-                              keep: bus_in.keep};
+  // Tags, clocked by groups of entries
+  for (genvar group = 0; group < TAG_GROUPS; group++) begin : g_tag
+    logic tag_clk;
+    tag_t tags [TAG_GROUP];
+
+    rpe_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (rst || (write && (write_ptr[PTR_W-1:TAG_GROUP_W] == (PTR_W-TAG_GROUP_W)'(group)))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      if (write && (write_ptr[PTR_W-1:TAG_GROUP_W] == (PTR_W-TAG_GROUP_W)'(group))) begin
+        tags[write_ptr[TAG_GROUP_W-1:0]] <= '{bank: write_bank, kind: bus_in.kind, lane: bus_in.lane,
+                                              last: bus_in.last, keep: bus_in.keep};
+      end
+    end
+
+    for (genvar entry = 0; entry < TAG_GROUP; entry++) begin : g_entry
+      assign tag_mem[group * TAG_GROUP + entry] = tags[entry];
     end
   end
 

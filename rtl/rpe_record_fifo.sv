@@ -79,6 +79,7 @@ module rpe_record_fifo
   logic [SEQUENCE_W-1:0] push_seq;
   logic [SEQUENCE_W-1:0] pop_seq;
   logic [SEQUENCE_W-1:0] mark_seq [MARK_DEPTH];
+  logic                  mark_clk;
   logic [MARK_W-1:0]     mark_write;
   logic [MARK_W-1:0]     mark_read;
   logic [MARK_W:0]       mark_count;
@@ -239,7 +240,14 @@ module rpe_record_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  rpe_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (rst || mark_push),
+    .test_enable (scan_en),
+    .gated_clk   (mark_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
     if (mark_push) begin
       mark_seq[mark_write] <= push_seq;
     end
