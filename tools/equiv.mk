@@ -15,6 +15,13 @@ EQUIV_CLOCKS  := clk ring_clk
 EQUIV_HOLD    := scan_en:0
 EQUIV_REMOVED := scan_out
 
+# The layout copies clock gates once for every cluster of their registers.
+# The netlist is prepared with each copy folded back into its gate, which
+# the script allows only when the copy has the gate's cell and its clock,
+# enable and test enable come from the gate's drivers through buffers and
+# inverters alone.
+EQUIV_GATE_CELLS := ICGx
+
 # eqcheck refuses a path through a symbolic link, and build is one, so the
 # job runs in the resolved folder with its inputs one folder below.
 EQUIV_DIR ?= $(abspath $(or $(realpath build),build))/equiv
@@ -54,6 +61,7 @@ equiv: $(EQUIV_NETLIST) tools/equiv_job.yaml.in tools/equiv_netlist.py
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 	python3 tools/equiv_netlist.py --top $(SYNTH_TOP) $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
+	  --fold-gate-copies $(EQUIV_GATE_CELLS) \
 	  $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 

@@ -11,6 +11,8 @@ including_goal := $(.DEFAULT_GOAL)
 
 SYNTH_TOOL    ?= gatesyn
 LAYOUT_TOOL   ?= laypnr -no_init -no_splash -exit
+LAYOUT_HOOKS  ?= tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 GUI_TOOL      ?= openroad -no_init -no_splash -exit -gui
 SYNTH_THREADS ?= 4
 
