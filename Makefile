@@ -24,7 +24,7 @@ GDS_NO_CELLS ?= fakeram.*
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all ci census signoff check-timing flow floorplan place cts route eco finish gds clock-check \
+.PHONY: all ci census signoff check-targets check-timing clock-slew power-estimate flow floorplan place cts route eco finish gds clock-check \
         clock-check-routed layout-script check-floorplan check-sram-stripes picture picture-routed \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -54,12 +54,13 @@ define run_layout
 	  || { tail -n 30 $(LOG_DIR)/$(3).log; exit 1; }
 endef
 
-COMMON_INPUTS    = flow/common.tcl flow/settings.tcl
+COMMON_INPUTS    = flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
 PLACE_INPUTS     = $(COMMON_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
                    $(SDC_FUNC) $(SDC_MBIST) $(SDC_COMMON) $(PNR_DIR)/floorplan.stamp
 PICTURE_INPUTS   = $(COMMON_INPUTS) flow/picture.tcl $(PNR_DIR)/place.stamp
-CTS_INPUTS       = $(COMMON_INPUTS) flow/cts.tcl flow/scan_restitch.tcl flow/timing_scenes.tcl $(SDCS) \
+CTS_INPUTS       = $(COMMON_INPUTS) flow/cts.tcl flow/gate_copies.tcl flow/scan_restitch.tcl \
+                   flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/place.stamp
 GRT_INPUTS       = $(COMMON_INPUTS) flow/grt.tcl flow/timing_scenes.tcl $(SDCS) \
                    $(PNR_DIR)/cts.stamp
@@ -233,6 +234,40 @@ check-timing: $(RESULTS_DIR)/6_final.odb
 	  --slack   $(REPORTS_DIR)/5_eco_slack.rpt \
 	  --checks  $(REPORTS_DIR)/5_eco_checks.rpt \
 	  --pending signoff/pending
+
+# Clock slew at TT at every register clock pin after the tree, behind a
+# clock gate or not, against the sign-off limit of 60 ps
+clock-slew: $(RESULTS_DIR)/3_cts.odb
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@CLOCK_STAGE=3_cts CLOCK_SLEW_REPORT=$(REPORTS_DIR)/3_cts_clock_slew.rpt \
+	  $(LAYOUT_TOOL) scripts/clock_slew.tcl > $(LOG_DIR)/3_cts_clock_slew.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/3_cts_clock_slew.rpt 2>/dev/null || tail -n 30 $(LOG_DIR)/3_cts_clock_slew.log; \
+	  test $$status -eq 0
+
+# Workload power of a layout stage at TT, from the activity file of a
+# sign-off run (POWER_ACTIVITY), in the open timer
+POWER_STAGE ?= 3_cts
+
+power-estimate: $(RESULTS_DIR)/$(POWER_STAGE).odb
+	@test -n '$(POWER_ACTIVITY)' || { echo "POWER_ACTIVITY is not set"; exit 1; }
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_REPORT=$(REPORTS_DIR)/$(POWER_STAGE)_power.rpt \
+	  $(PICTURE_TOOL) scripts/power_estimate.tcl > $(LOG_DIR)/$(POWER_STAGE)_power.log 2>&1
+	@cat $(REPORTS_DIR)/$(POWER_STAGE)_power.rpt
+
+# Routed cells, hold delay cells and the mean clk insertion at SS against
+# the targets of release 1.2 (Specification, sections 8.5 and 9.1). The
+# clock check must have written its routed report first.
+TARGET_CELLS       ?= 125000
+TARGET_DELAY_CELLS ?= 8000
+TARGET_INSERTION   ?= 420
+
+check-targets: $(RESULTS_DIR)/6_final.odb
+	$(PYTHON) scripts/check_targets.py --def $(RESULTS_DIR)/6_final.def \
+	  --clock-report $(REPORTS_DIR)/5_eco_clock.rpt \
+	  --max-cells $(TARGET_CELLS) --max-delay-cells $(TARGET_DELAY_CELLS) \
+	  --max-insertion-ps $(TARGET_INSERTION)
 
 # The design's routed M4 against the SRAM supply stripes
 check-sram-stripes: $(RESULTS_DIR)/6_final.odb

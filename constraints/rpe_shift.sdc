@@ -37,3 +37,20 @@ set_input_delay  {*}$clk_reference  -max [expr {0.50 * $clk_period}]  $clk_scan_
 set_input_delay  {*}$clk_reference  -min 0                            $clk_scan_in
 set_output_delay {*}$clk_reference -max [expr {0.50 * $clk_period}] [get_ports scan_out]
 set_output_delay {*}$clk_reference -min 0                           [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
+# Functional paths between the clocks
+# ----------------------------------------------------------------------------
+
+# With scan_en high every scan flip-flop loads its scan input, so a D pin
+# captures nothing in this mode. The D pins that the other clock feeds (the
+# lane shadows from the ring bytes, the status bytes from the snapshot) are
+# asynchronous crossings in func and mbist, with no hold check there, and
+# holding them in phase here cost about 4,500 delay cells in release 1.1.
+# The scan paths between the clocks, through the lockup latch, keep theirs.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+                      -filter "lib_pin_name == D"]
+# No hold check from the ring bytes into the lane shadows' D pins, as above.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $scan_data_pins
+# No hold check from the snapshot into the ring's status bytes, as above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $scan_data_pins

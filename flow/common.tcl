@@ -6,6 +6,21 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $thread_count
 
+# Commands and options that only the installed layout tool has live in its
+# hook file (tools/), which the make include names. Without it, the flow
+# runs on OpenROAD's own commands, and a check that needs the tool stops.
+proc tool_clock_tree_options {} {
+  return {}
+}
+proc tool_net_layers {nets low high} {
+}
+proc tool_wiring_faults {} {
+  error "no wiring check without the layout tool's hooks"
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Libraries and results
 proc read_physical_libraries {} {
   foreach lef [concat $::tech_lef $::cell_lefs $::macro_lefs] {

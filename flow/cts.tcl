@@ -108,8 +108,10 @@ set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set trunk_y    [expr {$core_lly + $south_strip / 2}]
 set middle_x   [expr {$core_llx + $core_width / 2}]
 set tap_pitch  [expr {$core_width / $clock_taps}]
-set clk_sinks  [$clk_net getITerms]
 set trunk_cells {}
+
+source [file join [file dirname [info script]] gate_copies.tcl]
+set clk_sinks  [$clk_net getITerms]
 
 # Root line
 lassign [center [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
@@ -150,6 +152,20 @@ foreach inst $trunk_cells {
 }
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
+# The trunk's delay is mostly wire, about 400 um of it from the pin to each
+# tap, so its nets are kept on the upper horizontal and vertical layers and
+# widened. Every trunk net gets the same rule, so the branches stay matched.
+set trunk_nets [concat [list [$clk_net getName]] \
+                       [lmap inst $trunk_cells {[[$inst findITerm Y] getNet] getName}]]
+lassign $clock_trunk_layers low_layer high_layer
+create_ndr -name clock_trunk \
+  -width   [list $low_layer:$high_layer *$clock_trunk_width] \
+  -spacing [list $low_layer:$high_layer *$clock_trunk_spacing]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+tool_net_layers $trunk_nets $low_layer $high_layer
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -162,12 +178,12 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets \
-  -max_skew $clock_max_skew -buf_list $clock_tree_cells
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_tree_cells \
+  {*}[tool_clock_tree_options]
 
 # The taps, and ring_clk from its pin on the west edge
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] ring_clk] \
-  -max_skew $clock_max_skew -buf_list $clock_tree_cells
+  -buf_list $clock_tree_cells {*}[tool_clock_tree_options]
 
 # ----------------------------------------------------------------------------
 # SRAMs on the register tree
@@ -210,11 +226,19 @@ foreach pin $sram_pins {
       set nearest  $inst
     }
   }
+  set source_net [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set parent [[$source_net getFirstOutput] getInst]
+    if {[string match clock_* [$parent getName]]} {
+      break
+    }
+    set source_net [[$parent findITerm A] getNet]
+  }
   set name   clock_sram_[lsearch -exact $sram_pins $pin]
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -424,7 +448,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # The platform bars the delay cells with its other weak cells. Hold repair
 # takes them, since they pad the many short scan paths with fewer cells.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -39,7 +39,7 @@ write_stage 5_route
 # ----------------------------------------------------------------------------
 
 set antenna_count [check_antennas -report_file $reports_dir/5_route_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [tool_wiring_faults]
 set violations 0
 if {[file exists $drc_file]} {
   set channel [open $drc_file]

@@ -69,7 +69,7 @@ global_route -start_incremental
 repair_design_all_nets -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -190,7 +190,7 @@ write_stage 5_eco
 # ----------------------------------------------------------------------------
 
 set antenna_count [check_antennas -report_file $reports_dir/5_eco_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [tool_wiring_faults]
 set channel [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

@@ -45,7 +45,7 @@ global_route -start_incremental
 repair_design_all_nets -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -97,13 +97,28 @@ set clock_wire_layer    M5
 set clock_gate_cells    ICGx*_ASAP7_75t_*
 set clock_trunk_cell    BUFx12f_ASAP7_75t_L
 set clock_taps          8
-set clock_line_step     80.0
+set clock_line_step     110.0
+set clock_trunk_layers  {M6 M7}
+set clock_trunk_width   3
+set clock_trunk_spacing 2
 set clock_tree_cells    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew      20
+set clock_leaf_slew     55
+# Clock gates are copied once for each tap column that their registers
+# reach (column), also split into clusters (cluster), or not at all (none).
+set gate_copy_by        column
+set gate_copy_cell      ICGx1_ASAP7_75t_R
+set gate_copy_sinks     32
+set gate_copy_span      24.0
+set sram_clock_lead     1
 set port_spread_limit   30
+set clock_slew_limit    60
 set cts_setup_margin    0
 set cts_hold_margin     0
+# Hold repair keeps this much setup slack, so that its cells go onto the
+# branches that only the short paths take.
+set hold_setup_margin   10
 set hold_delay_cells    {HB*xp67_ASAP7_75t_*}
 set scan_input_buffer   BUFx2_ASAP7_75t_R
 
@@ -151,3 +166,12 @@ foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set netlist_skip_cells  [concat $fill_cells TAPCELL_ASAP7_75t_R]
+
+# ----------------------------------------------------------------------------
+# Trial settings
+# ----------------------------------------------------------------------------
+
+# A trial run names a file of changed settings in LAYOUT_SETTINGS.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
