@@ -114,6 +114,20 @@ to     = ["u_ring_rst_sync.stage1"]
 reason = "ring reset, asserted asynchronously and released through rpe_reset_sync on ring_clk"
 
 # ----------------------------------------------------------------------------
+# Power of the logic and clock network
+# ----------------------------------------------------------------------------
+
+# Release 1.2 lowers the clock, sequential and combinational groups by at
+# least 10% against release 1.1 (46.925 mW on the workload at TT, runs/
+# run 32). The macro group is left out: its Liberty charges the clock pin
+# on every edge, selected or not, and sign-off adds the requirements'
+# estimate to it.
+[[goal]]
+figure = "logic_and_clock_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 42.23
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -173,6 +187,12 @@ needs   = ["build/views/rpe_top.lef", "build/pnr/6_final.def"]
 name    = "merge_skips_cycle"
 patch   = "tests/cases/faults/merge_skips_cycle.patch"
 fails   = "bench"
+
+[[fault]]
+name    = "clock_tree_upsized"
+build   = "make layout-script SCRIPT=tests/cases/faults/clock_tree_upsized.tcl"
+fails   = "goals"
+needs   = ["build/pnr/6_final.odb"]
 
 # ----------------------------------------------------------------------------
 # Committed views
