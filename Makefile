@@ -24,7 +24,7 @@ GDS_NO_CELLS ?= fakeram.*
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL
 export NETLIST SDC_FUNC SDC_MBIST SDC_SHIFT RESULTS_DIR REPORTS_DIR
 
-.PHONY: all ci census signoff check-targets check-timing clock-slew power-estimate flow floorplan place cts route eco finish gds clock-check \
+.PHONY: all ci census signoff check-targets check-timing clock-slew power-estimate check-power-goal flow floorplan place cts route eco finish gds clock-check \
         clock-check-routed layout-script check-floorplan check-sram-stripes picture picture-routed \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -255,6 +255,24 @@ power-estimate: $(RESULTS_DIR)/$(POWER_STAGE).odb
 	  POWER_REPORT=$(REPORTS_DIR)/$(POWER_STAGE)_power.rpt \
 	  $(PICTURE_TOOL) scripts/power_estimate.tcl > $(LOG_DIR)/$(POWER_STAGE)_power.log 2>&1
 	@cat $(REPORTS_DIR)/$(POWER_STAGE)_power.rpt
+
+# The power goal of the sign-off configuration, judged by the estimate above
+# on the final database with placement wires and the activity of the
+# sign-off run's workload. It needs no stage rerun, so a copy of the build
+# can be judged as it stands.
+POWER_GOAL_MW       ?= 42.23
+POWER_GOAL_ACTIVITY ?= build/signoff/rpe/activity/activity.tcl
+
+check-power-goal:
+	@test -f $(RESULTS_DIR)/6_final.def || { echo "no $(RESULTS_DIR)/6_final.def"; exit 1; }
+	@test -f $(POWER_GOAL_ACTIVITY) || { echo "no activity file $(POWER_GOAL_ACTIVITY)"; exit 1; }
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@rm -f $(REPORTS_DIR)/6_final_power.rpt
+	POWER_STAGE=6_final POWER_WIRES=placement POWER_ACTIVITY=$(POWER_GOAL_ACTIVITY) \
+	  POWER_REPORT=$(REPORTS_DIR)/6_final_power.rpt \
+	  $(PICTURE_TOOL) scripts/power_estimate.tcl > $(LOG_DIR)/6_final_power.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_power.log; exit 1; }
+	$(PYTHON) scripts/check_power_goal.py $(REPORTS_DIR)/6_final_power.rpt --max-mw $(POWER_GOAL_MW)
 
 # Routed cells, hold delay cells and the mean clk insertion at SS against
 # the targets of release 1.2 (Specification, sections 8.5 and 9.1). The

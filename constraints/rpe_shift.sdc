@@ -48,9 +48,10 @@ set_output_delay {*}$clk_reference -min 0                           [get_ports s
 # asynchronous crossings in func and mbist, with no hold check there, and
 # holding them in phase here cost about 4,500 delay cells in release 1.1.
 # The scan paths between the clocks, through the lockup latch, keep theirs.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-                      -filter "lib_pin_name == D"]
+set shadow_data_pins [get_pins {u_lane_gen*.u_lane.u_config.bounds*/D
+                                 u_lane_gen*.u_lane.u_config.truth_table*/D}]
+set status_data_pins [get_pins u_ring.status_bytes*/D]
 # No hold check from the ring bytes into the lane shadows' D pins, as above.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $scan_data_pins
+set_false_path -hold -from [get_clocks ring_clk] -to $shadow_data_pins
 # No hold check from the snapshot into the ring's status bytes, as above.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $scan_data_pins
+set_false_path -hold -from [get_clocks clk] -to $status_data_pins

@@ -28,7 +28,11 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+# Placement estimates came within 0.3% of sign-off's power on release 1.1
+# (runs/ run 36), closer than this timer's own extraction, so a routed
+# stage may be judged by them too (POWER_WIRES=placement).
+set wires [expr {[info exists ::env(POWER_WIRES)] ? $::env(POWER_WIRES) : "auto"}]
+if {$routed && $wires ne "placement"} {
   extract_parasitics -ext_model_file $rc_rules_file
 } else {
   estimate_parasitics -placement
@@ -56,7 +60,9 @@ if {$names == 0} {
   error "no activity in $activity_file"
 }
 
-foreach pin [get_pins -hierarchical *] {
+# Only the pins that drive a net are set. Every input then takes its net's
+# activity, as the simulation gave it.
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   set name [string map {\\ {} / .} [get_full_name $pin]]
   regsub {_copy_\d+\.} $name . name
   if {[info exists activity($name)]} {

@@ -73,6 +73,10 @@ step clock_slew  ""                make clock-slew
 step signoff     ""                signoff run signoff/rpe.toml --out "$out" ${SIGNOFF_ARGS:-}
 tail -n 1 "$logs/signoff.log"
 
+# The power goal again by the project's own estimate, from the activity of
+# the run above (the fault of the goal is caught by this check)
+step power_goal  power_goal        make check-power-goal POWER_GOAL_ACTIVITY="$out/activity/activity.tcl"
+
 echo
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $open open, $failed failed"

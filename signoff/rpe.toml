@@ -188,11 +188,14 @@ name    = "merge_skips_cycle"
 patch   = "tests/cases/faults/merge_skips_cycle.patch"
 fails   = "bench"
 
+# The goals check cannot be named by a fault, so the project's own check of
+# the same goal (make check-power-goal) catches this one.
 [[fault]]
 name    = "clock_tree_upsized"
 build   = "make layout-script SCRIPT=tests/cases/faults/clock_tree_upsized.tcl"
-fails   = "goals"
-needs   = ["build/pnr/6_final.odb"]
+command = "make check-power-goal"
+says    = "POWER GOAL FAIL"
+needs   = ["build/pnr/6_final.odb", "build/pnr/6_final.def", "build/signoff/rpe/activity/activity.tcl"]
 
 # ----------------------------------------------------------------------------
 # Committed views

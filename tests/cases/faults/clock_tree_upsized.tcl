@@ -20,10 +20,14 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
+  # The trunk's cells are marked untouchable, which a change of master
+  # refuses, so the mark is taken off first.
   if {[string match ICG* $master]} {
+    $inst setDoNotTouch 0
     $inst swapMaster $gate
     incr swapped
   } elseif {[string match BUF* $master] && [regexp {^(clkbuf_|clock_)} $name]} {
+    $inst setDoNotTouch 0
     $inst swapMaster $buffer
     incr swapped
   }
