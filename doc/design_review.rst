@@ -152,7 +152,72 @@ bench run or make target that covers each are listed below.
      - Each lane loads its own shadow registers at its next batch boundary, and the acknowledge follows the last lane.
      - ``+test=ring``
 
-2  Runs
+2  Release 1.2
+==============
+
+The change of release 1.2 (clock tree, register clock gating and hold
+padding, Specification sections 5.2, 5.3, 8 and 9.1) was reviewed twice.
+The plan's review found PR-1 to PR-5, and a second reading of the changed
+specification, the RTL, constraints and flow changes and the trial layouts
+found R12-1 to R12-4. The findings, their fixes and the run that covers
+each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A column SRAM's access follows the merge's ``pop``, which reaches the macro pins with about +19 ps at SS, while a clock gate ahead of the macro needs about 60 ps of enable setup.
+     - high
+     - No SRAM clock gate in release 1.2.
+     - None needed while no SRAM gate is built
+   * - PR-2
+     - The tree script stops when a macro clock pin hangs on a gate, and an ICGx1 driving a 25 fF macro pin gives about 200 ps of slew at TT against 60 ps.
+     - high
+     - As PR-1. Every new gate and every copy of a gate gets a tree below it from the tree builder.
+     - ``make clock-slew`` at TT after the tree (run 37); sign-off clocks check
+   * - PR-3
+     - A gate enable held at 1 by a mode's case analysis was said to leave its registers untimed in the flow's timer.
+     - high
+     - No enable holds a mode pin. The flow's timer was measured: it passes the clock through gates whose test enable is held at 1, and every register is clocked in every mode.
+     - ``scripts/hold_endpoints.tcl`` on the tree stage (run 34: 76,628 hold endpoints in ``mbist`` against 75,072 in 1.1); sign-off ``mbist`` hold at FF (run 37)
+   * - PR-4
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, so a total-power goal would be met by clock-pin energy that a deselected macro does not draw.
+     - high
+     - The goal is on the clock, sequential and combinational groups at 90% of release 1.1, and the census splits the macro power.
+     - Census (run 32); goal ``logic_and_clock_power_mw`` with the fault ``clock_tree_upsized``
+   * - PR-5
+     - A positive minimum input delay for the ingress ports fails the locked limits, and a reference on the ingress leaf hands hold margin to the data mover.
+     - high
+     - The ports keep a minimum input delay of 0 from the mean arrival. Ingress hold is fixed inside the block by the shorter tree and by hold repair that keeps 10 ps of setup.
+     - Sign-off ``sdc`` and port-budget checks; ingress hold at FF (run 37)
+   * - R12-1
+     - With each gate copied for every cluster of its registers, the equivalence check of the routed netlist finds the copies' latches without a partner and gives no answer.
+     - high
+     - The check folds each copy back into its gate after a script has shown that the copy has the gate's cell and its clock, enable and test enable through buffers and inverters alone. The flow keeps each enable's driving cell whole.
+     - ``make equiv`` on the routed netlist (run 37); sign-off ``equiv`` with the copies in place (run 34)
+   * - R12-2
+     - A copy's clock pin (2.19 fF) and its wire switch in every cycle, so 1,843 gates on the ungated tree raised the clock power by about 0.7 mW at sign-off while the new register gates saved 2.9 mW of sequential power.
+     - high
+     - Gates are copied once per tap column (510 gates), as ICGx1, and the leaves aim at 55 ps.
+     - Power estimates of the trial trees (run 36); sign-off power (run 34: 44.7 mW; run 37)
+   * - R12-3
+     - The shift exception leaves the D pins fed from the other clock without any hold check, and a scan capture that pulses both clocks in phase could load a changing ring byte.
+     - medium
+     - A capture cycle pulses ``clk`` or ``ring_clk``, never both (MBIST and scan note, section 3; Integration notes, section 6).
+     - Hold endpoints by mode (run 34): 1,824 such D pins timed in no mode, as the rule assumes
+   * - R12-4
+     - The SRAM input class had no fix, and in the first trials the SRAM clock pins sat 10 to 12 ps after the register mean at FF.
+     - medium
+     - The SRAM clock leads by one buffer stage (Specification, section 8.3).
+     - Clock check SRAM rows and delay-cell census (runs 35 and 37)
+
+3  Runs
 =======
 
 The bench runs are selected with ``+test=NAME``: ``workload``, ``mbist``,

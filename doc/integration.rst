@@ -162,6 +162,21 @@ Figure                                       SS          FF          Limit      
 Port registers from the mean arrival         +13.1 ps    -9.5 ps     30 ps       19
 ===========================================  ==========  ==========  ==========  ==========
 
+Release 1.2 shortens the ``clk`` tree, so the point of the tile's tree at
+which the data mover's registers must be clocked moves earlier. The figures
+of its layout so far (run 37, not signed off) are listed below beside those
+of release 1.1. The port budgets of section 3 are unchanged, because they
+count from the mean arrival.
+
+===========================================  ==========  ==========  ==========  ==========
+Figure (release 1.2, run 37)                 SS          FF          Limit       Change
+===========================================  ==========  ==========  ==========  ==========
+``clk`` insertion delay, mean at registers   443.4 ps    272.6 ps    none        -111.6 ps SS
+``ring_clk`` insertion delay, mean           400.2 ps    238.7 ps    none        -154.2 ps SS
+Port registers from the mean arrival         +18.8 ps    +11.5 ps    30 ps
+SRAM clock pins from the mean arrival        -5.0 ps     -3.7 ps     none        lead
+===========================================  ==========  ==========  ==========  ==========
+
 The sign-off of run 19 measured a clock skew of 51.9 ps over the whole
 ``clk`` tree, 17.8 ps between the port registers (limit 41.65 ps), and a
 clock slew of 25.3 ps at the registers at TT (limit 60 ps). The Liberty models
@@ -257,7 +272,9 @@ flip-flops and reaches its ``clk`` flip-flops through a DLLx1 lockup latch on
 ``ring_clk`` (``scan_lockup_0``). The latch adds no shift cycle, and no other
 chain crosses between the clocks. The shift constraints time the path
 through the latch with the two clocks synchronous, and the tester must
-therefore drive them in phase.
+therefore drive them in phase. A capture cycle, with ``scan_en`` low, pulses
+``clk`` or ``ring_clk`` but never both, because the paths between the two
+clocks are asynchronous crossings whose hold no mode times.
 
 MBIST starts at the release of ``rst_n`` while ``mbist_mode`` is high, and
 needs no other start pin. March C- over all 38 macros took 2,570 ``clk``

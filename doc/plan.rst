@@ -348,7 +348,41 @@ before the same request can be answered again.
 
 A clock gate's enable includes the local reset, and ``mbist_mode`` where BIST
 logic or an SRAM sits behind it, so a synchronous reset and MBIST always get
-clock edges. The test enable of every gate is ``scan_en``.
+clock edges. No gate has BIST logic or an SRAM behind it, so no enable holds
+``mbist_mode``. The test enable of every gate is ``scan_en``. The gates are
+listed below with the cycles in which they open.
+
+==========================================  ===============================  =====================================
+Gate (per instance)                         Registers                        Enable besides the local reset
+==========================================  ===============================  =====================================
+``rpe_lane_fifo`` entry                     243-bit FIFO entry               entry written
+``rpe_column`` stage                        five 48-bit write-stage runs     beat taken
+``rpe_column`` length, row                  pick length, last end row        length load, run or mark taken
+``rpe_column`` cache 0, cache 1             head cache entries               entry loaded
+``rpe_column`` marks                        four 10-bit batch-end marks      mark pushed
+``rpe_record_fifo`` head 0, head 1          record heads                     head loaded
+``rpe_record_fifo`` marks                   four batch-end marks             mark pushed
+``rpe_compactor`` start, end                range start, last end            range starts, segment valid
+``rpe_lane_egress`` record, data            beat records, hop data           record loaded, offer or bus valid
+``rpe_egress`` tags                         eight 10-bit beat tags           staging write to the group
+``rpe_egress`` output data                  256-bit output stage entry       entry fetched
+``rpe_lane_config`` bounds, table           lane shadows                     update load (no local reset)
+``rpe_config_ctrl`` snapshot                status snapshot                  capture load (no local reset)
+``rpe_ring`` section, status                ring bytes                       shift, clear or status load
+==========================================  ===============================  =====================================
+
+The marks and tags gates were added in release 1.2. The census of release
+1.1 found those 2,008 flip-flops clocked in every cycle while they loaded
+almost nothing on the workload (runs/ run 32). The merge's segment value
+(768 flip-flops) also loads rarely, but its load follows the one-cycle pop
+decision, so it stays ungated.
+
+Every enable is a function of registered control and the reset, never of a
+mode pin, so each gate's registers are timed in ``func`` and ``mbist`` as
+in normal operation. In ``shift`` the test enable holds every gate open.
+Both the flow's timer and sign-off's pass the clock through a gate whose
+test enable is held at 1, so every register is timed in every mode
+(runs/ run 34).
 
 5.3  Modes
 ----------
@@ -364,7 +398,12 @@ mbist    833 ps    10 ns         0            1               BIST engines throu
 shift    10 ns     10 ns         1            0               Scan shift paths and lockup latches, clocks in phase
 =======  ========  ============  ===========  ==============  ============================================================
 
-No false or multicycle path is set on any SRAM path in any mode.
+No false or multicycle path is set on any SRAM path in any mode. In
+``shift`` every scan flip-flop loads its scan input, so the hold of a D pin
+fed from the other clock (ring bytes into the lane shadows, the snapshot
+into the status bytes) is not timed there. Those paths are asynchronous
+crossings in ``func`` and ``mbist``, with no hold check either. The scan
+paths between the clocks, through the lockup latch, keep their checks.
 
 6  Floorplan
 ============
@@ -533,13 +572,17 @@ limit.
 8  Clock structure
 ==================
 
+8.1  Trunk and taps
+-------------------
+
 The ``clk`` pin is at the south end of the west edge. The root is carried by
 a matched wire to the middle of the south strip (x = 215 um), where the trunk
 splits east and west with equal wire lengths and the same cells on each
-branch. Each lane column gets its own subtree from the branch under it, and
-the egress region hangs from the west branch's end. The port registers (pin
-capture under the ingress pins, output stage at the west end, handshake
-flip-flops at the east end) all sit in the strip close to the trunk.
+branch. Two more binary splits end in eight taps, one for each 54 um column
+of the core, and each register and gate joins the tap of its column. The
+port registers (pin capture under the ingress pins, output stage at the west
+end, handshake flip-flops at the east end) all sit in the strip close to the
+trunk.
 
 A trunk fed from the west end and balanced at SS drifts by about 72 ps
 between the west and east port registers at FF, because repeated wire and
@@ -547,13 +590,82 @@ buffer stages scale differently between the corners. The split at the middle
 keeps both ends alike, and the port registers must stay within 30 ps of the
 mean clock arrival at every corner.
 
+The trunk cells are BUFx12f, one every 110 um on the root line. About 400 um
+of wire lies between the pin and each tap, and that wire set most of the
+trunk's 230 ps at SS in release 1.1, so every trunk net is routed on M6 and
+M7 with three times the layers' width and twice their spacing. All trunk nets
+have the same rule, which keeps the branches matched.
+
+8.2  Clock gates and the trees below the taps
+---------------------------------------------
+
+A clock gate of the netlist clocks up to 305 registers, and the registers
+of some gates spread over several tap columns (the lane egress data over
+as much as 305 x 139 um). Built as one leaf of one tap, such a gate needed
+a tree of three or four levels below it, which crossed into the other taps,
+and the tree builder delayed every other register of the tap to match. The
+clock tree stage therefore copies each gate once for every tap column that
+its registers reach. Each copy is an ICGx1, like the gate, with the gate's
+clock, enable and test enable. It is placed at the centre of its column's
+registers and joins that column's tap, and it opens in the same cycles as
+the gate that the netlist holds. The cell that drives each enable is kept
+whole through repair, so that the copies see the gate's own enable through
+buffers alone, which the equivalence check relies on.
+
+Copies are not made smaller than a column. A copy's clock pin (2.19 fF,
+about four registers' worth) and the wire to it switch in every cycle,
+while the tree below a gate switches only when the gate is open. In the
+trial layouts, copies for clusters of 32 registers (1,843 gates) drew
+2.1 mW more clock power than copies by column (510 gates) at the same leaf
+slew, with no less insertion delay (runs/ run 36).
+
+The tree builder then builds the trees below the gates and afterwards the
+tree of each tap, with the gates as sinks whose delay it balances against
+the registers. Its leaves aim at a clock slew of 55 ps at the registers at
+SS, where release 1.1 aimed at 33 to 38 ps, against the limit of 60 ps at
+TT, so each leaf drives more registers and the tree has fewer cells.
+
+The taps end at different latencies, since each tree is balanced on its
+own. Buffers chained after the earlier taps bring each one to the latest,
+judged at SS and FF at once.
+
+8.3  SRAM clock pins
+--------------------
+
 SRAM clock pins are taken off the tree builder's macro tree and hung on the
 register tree. A lead of 50 ps at SS shrinks to about 27 ps at FF, and SRAM
-input hold needs about 63 ps with derate and uncertainty, so any lead is
-chosen from the FF hold and SS setup reports of the first clock-tree run,
-and hold repair pads the rest. Clock gates (ICGx1) are cells of the register
-tree. The ``ring_clk`` tree is small, starts at the west edge and follows
-the ring through the lanes. ``scan_en`` gets its own buffer tree.
+input hold needs about 63 ps with derate and uncertainty, so the lead is
+chosen from the FF hold and SS setup reports of the clock-tree runs, and
+hold repair pads the rest. Each SRAM gets a buffer of its own, a copy of
+the leaf buffer nearest to it, fed from the net one level above that leaf.
+The SRAM's clock then leads the registers beside it by about one buffer
+stage: 10 ps at SS and 5 ps at FF on average, with none more than 33 ps
+ahead (runs/ run 35). In release 1.1 the SRAMs were 15 ps behind the
+registers at SS and 5 ps at FF, and their inputs held 2,576 delay cells.
+The lead halved that padding and gave the SRAM read paths setup slack.
+
+8.4  Other clocks and nets
+--------------------------
+
+The ``ring_clk`` tree is small, starts at the west edge and follows the
+ring through the lanes. In ``shift`` both clocks are driven in phase, so its
+tree is padded to the mean latency of ``clk``. ``scan_en`` gets its own
+buffer tree.
+
+8.5  Targets
+------------
+
+The clock tree's targets are listed below. The mean insertion delay is a
+target of release 1.2 (555.0 ps in release 1.1), set by the trunk and the
+depth of the trees below the taps.
+
+==========================================  ==========  ===========================
+Figure                                      Target      Measured by
+==========================================  ==========  ===========================
+Port registers from the mean arrival        30 ps       clock check, every corner
+Mean ``clk`` insertion at the registers     420 ps      clock check, SS
+Clock slew at register pins                 60 ps       sign-off, TT
+==========================================  ==========  ===========================
 
 9  Timing budgets
 =================
@@ -602,6 +714,43 @@ The paths to watch are listed below with their estimates before placement.
 | SRAM reads through the collars     | About 220 ps clock to Q at SS, little logic before a     |
 |                                    | flip-flop                                                |
 +------------------------------------+----------------------------------------------------------+
+
+9.1  Hold padding
+-----------------
+
+Hold is repaired with delay cells after the clock tree, after global
+routing and in the ECO stage. Release 1.1 held 17,494 of them. Their causes
+by class of endpoint (runs/ run 32) and the fix of each cause are listed
+below.
+
+=================  ======  ============================================  ==========================================
+Class              Cells   Cause                                         Fix
+                   in 1.1
+=================  ======  ============================================  ==========================================
+Ring               4,663   ``shift`` timed the D pins of the lane        Not timed in ``shift``, where no scan
+                           shadows from the ring bytes, two trees with   flip-flop captures D (section 5.3)
+                           no common path
+Same tap           3,232   Skew and derate below the common point of     Gate copies at the leaves, so a register
+                           two registers, deep under the clock gates     pair shares all but the last levels
+Across taps        2,768   Derate on the part of the trunk and tap       Shorter trunk and tap trees
+                           trees that two taps do not share
+Scan input         2,653   Scan links between leaves whose common point  Gate copies keep each leaf local, and the
+                           lay high in a gate's tree                     chains are stitched again by leaf
+SRAM input pin     2,576   The SRAM's 50 ps hold with its clock 15 ps    SRAM clock arrival chosen from the tree
+                           after the registers at SS, 5 ps at FF         runs' reports (section 8.3)
+Input port path    1,571   Minimum input delay 0 from the mean arrival,  Shorter insertion, so a smaller derate;
+                           which carries no derate, against a capture    hold repair keeps a setup margin, so no
+                           clock of 360 ps derated by 5% at FF           cell lands on a setup-critical branch
+MBIST only         31      Collar paths                                  As for same tap
+=================  ======  ============================================  ==========================================
+
+Hold repair keeps 10 ps of setup slack at every stage, so where a hold
+miss shares a branch with a setup-critical path (``s0_tdest`` into the
+ingress credits, runs/ run 26) its cells go onto the branch that only the
+short path takes. The hold margin stays 0 at the tree and after global
+routing and 3 ps in the ECO stage. The ports keep their minimum input
+delay of 0 from the mean arrival (Integration notes, section 3), so ingress
+hold is fixed inside the block.
 
 10  MBIST and scan
 ==================

@@ -82,6 +82,9 @@ runs as follows.
    of the period, with ``scan_in[0]`` timed against ``ring_clk`` and the
    other scan ports against ``clk`` (Specification, section 9).
 3. Apply both resets after the last shift, before functional use.
+4. In a capture cycle, with ``scan_en`` low, pulse ``clk`` or ``ring_clk``,
+   never both. The paths between the two clocks are asynchronous crossings
+   whose hold no mode times.
 
 The data ports toggle during shift, and the data mover must ignore them.
 

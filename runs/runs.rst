@@ -43,6 +43,11 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 30   fd5adaa   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r20_release_1_1.rst
 31   cb5b1de   routing    +6.1 ps          +6.1 ps          0           +9.5 ps   0     0          140,934  67 %          r21_release_1_1.rst
 32   cb5b1de   census     \-               \-               \-          \-        \-    \-         140,934  \-            r22_census_1_1.rst
+33   see rec.  tree       \-               \-               \-          \-        \-    \-         \-       \-            r23_clock_tree_1_2.rst
+34   see rec.  routing    +22.4 ps         +27.5 ps         0           +9.0 ps   0     0          129,299  65 %          r23_clock_tree_1_2.rst
+35   see rec.  routing    +12.4 ps         +12.4 ps         0           +9.0 ps   0     0          128,150  65 %          r23_clock_tree_1_2.rst
+36   see rec.  tree       \-               \-               \-          \-        \-    \-         \-       \-            r23_clock_tree_1_2.rst
+37   see rec.  routing    +12.3 ps         +12.3 ps         0           +9.2 ps   0     0          129,610  65 %          r23_clock_tree_1_2.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -74,7 +79,11 @@ the whole rebuild by ``make signoff`` with the release bars from a clean
 checkout of fd5adaa, whose routed DEF is byte for byte that of run 26.
 Run 31 is the same from commit cb5b1de, with the clock fault's text
 corrected, and gives the same DEF. Run 32 is the census of release 1.1,
-made by the census scripts on the build of run 31. Routed slack in this table is the flow's own
+made by the census scripts on the build of run 31. Runs 33 to 37 are the
+clock tree, gating and hold work of release 1.2 on working copies after
+commit 0d23b90: runs 33 and 36 are trial trees (the tree stage alone, one
+setting changed at a time), and runs 34, 35 and 37 whole layouts
+(r23_clock_tree_1_2.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
