@@ -3,7 +3,7 @@
 # scan_cut.py: netlist copy with one scan chain cut
 # ----------------------------------------------------------------------------
 """Copy a netlist and join the scan input of one scan flip-flop to the net
-on the scan input of another, which cuts the first one's chain there.
+behind the next chain's scan input, which cuts the first one's chain there.
 
 The copy serves only to see the scan shift check fail, and is never kept.
 The chain that is cut is found in the original netlist by following the
@@ -37,8 +37,8 @@ def scan_input(text, start):
     return match
 
 
-def chain_of(text, start_net):
-    """Scan output reached from a net along scan inputs, buffers and latches"""
+def scan_sinks(text):
+    """Nets that each net passes the scan path on to"""
     sinks = {}
     for match in INSTANCE.finditer(text):
         cell, pins = match.group(1), dict(PIN.findall(match.group(3)))
@@ -46,7 +46,11 @@ def chain_of(text, start_net):
             if pattern.match(cell) and into in pins and out in pins:
                 sinks.setdefault(pins[into], []).append(pins[out])
                 break
+    return sinks
 
+
+def chain_of(sinks, start_net):
+    """Scan output reached from a net along scan inputs, buffers and latches"""
     reached = set()
     seen = {start_net}
     queue = [start_net]
@@ -69,31 +73,41 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--victim", type=int, default=1000, help="index of the scan flip-flop cut")
-    parser.add_argument("--source", type=int, default=20000, help="index of the one whose SI net it takes")
+    parser.add_argument("--chains", type=int, default=16, help="scan chains of the design")
     parser.add_argument("--chain-file", help="where the number of the cut chain is written")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
     flops = list(SCAN_FLOP.finditer(text))
-    if max(args.victim, args.source) >= len(flops):
+    if args.victim >= len(flops):
         sys.exit(f"only {len(flops)} scan flip-flops in {args.netlist}")
 
     victim = flops[args.victim]
-    source = flops[args.source]
     old = scan_input(text, victim.end())
-    new = scan_input(text, source.end())
-    if old.group(1) == new.group(1):
-        sys.exit("both scan inputs are on one net already")
-
     output_pin = re.search(r"\.QN\(([^()]*)\)", text[victim.end():text.index(";", victim.end())])
     if not output_pin:
         sys.exit(f"no QN connection on {victim.group(1)}")
-    chain = chain_of(text, output_pin.group(1).strip())
+    sinks = scan_sinks(text)
+    chain = chain_of(sinks, output_pin.group(1).strip())
+
+    # The cut flip-flop takes the stream of the next chain right behind its
+    # scan input buffer. A source deep in another chain, or in the cut
+    # chain's own tail, would leave the cut chain unknown after the flush.
+    source_chain = (chain + 1) % args.chains
+    port = f"scan_in[{source_chain}]"
+    if port not in sinks or len(sinks[port]) != 1:
+        sys.exit(f"{port} does not drive one scan path")
+    new_net = sinks[port][0]
+    if chain_of(sinks, new_net) != source_chain:
+        sys.exit(f"the net behind {port} does not reach scan_out[{source_chain}]")
+    if old.group(1).strip() == new_net:
+        sys.exit("both scan inputs are on one net already")
 
     with open(args.output, "w") as out:
-        out.write(text[:old.start(1)] + new.group(1) + text[old.end(1):])
-    print(f"scan cut: SI of {victim.group(1)} moved from {old.group(1)} to {new.group(1)}, chain {chain}")
+        out.write(text[:old.start(1)] + new_net + text[old.end(1):])
+    print(f"scan cut: SI of {victim.group(1)} moved from {old.group(1)} to {new_net} "
+          f"behind {port}, chain {chain}")
     if args.chain_file:
         with open(args.chain_file, "w") as out:
             out.write(f"{chain}\n")
