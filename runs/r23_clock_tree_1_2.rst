@@ -147,7 +147,9 @@ longer times the 1,824 shadow and status D pins fed from the other clock.
 Run 37 is the whole layout with copies by tap column (ICGx1), leaf slew aim
 55 ps and the SRAM clock one level up: commit bd44d5e, whose settings file
 differs from the run's working copy only by one variable that no stage
-reads. Its figures against release 1.1 are listed below.
+reads. The continuous-integration check of commit 3f28a37, run in a clean
+clone, routed the same DEF byte for byte, with the shift exception in its
+later form. Its figures against release 1.1 are listed below.
 
 ==============================  ==============  ==============  ===================
 Figure                          Run 31 (1.1)    Run 37          Source
@@ -201,6 +203,26 @@ D pins as ``-to`` points, which excludes the same paths (run 34's
 endpoint count) and timed as fast as no exception in a trial on run 37
 (53 s against 55 s for one hold report).
 
+A second sign-off run on run 37 with that constraint timed every mode at
+SS, TT and FF in 13 to 15 minutes a scene. Its ``slack`` check passed (54
+of 54 items) and its ``electrical`` check passed (19 of 19). The worst
+figures are listed below.
+
+=======  ==========  ==========  ==========
+Mode     Setup, SS   Hold, SS    Hold, FF
+=======  ==========  ==========  ==========
+func     +20.5 ps    +26.2 ps    +8.975 ps
+mbist    +20.5 ps    +26.2 ps    +8.975 ps
+shift    +3,883 ps   +26.2 ps    +8.975 ps
+=======  ==========  ==========  ==========
+
+The worst setup path is now the merge loop (``seg_end`` to ``seg_start``
+in lane 3), no longer the ingress credit path of release 1.1. The worst
+hold at FF is a scan link between two record registers of lane 5's
+egress whose gates hang on one leaf buffer, with no cell to pad it, as in
+release 1.1 (8.981 ps). The worst ingress hold at FF is +12.4 ps
+(``s1_tdata[8]`` into ``u_ingress.data_q[248]``).
+
 The delay cells by class and stage are listed below. Global routing added
 most of them, on scan links and same-tap paths below the gates, whose wires
 the tree stage had only estimated.
@@ -224,13 +246,22 @@ others at the tree stage.
 
 The own checks run on run 37 passed: the clock check at the tree and after
 the ECO, the floorplan check, the routed-timing check, the SRAM stripe
-check, the shift simulation through all 16 chains (0 wrong bits) and the
+check, the shift simulation through all 16 chains (0 wrong bits), the
 cut-chain check, ``make equiv`` on the routed netlist with its 179 gate
 copies folded (EQUIVALENT, exit 0, 36 s), the clock slew at TT after the
 tree (53.7 ps at ``scan_lockup_0``, 47.4 ps at an ungated pin) and the
 project's power estimate of the goal from run 37's own activity
 (41.21 mW). Sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings``
 passed on it.
+
+The cut-chain check first failed on run 37. The cut flip-flop took the
+scan input of a flip-flop deep in another chain, so the path to the cut
+chain's output was longer than the bench's flush of 3,000 cycles, the
+chain read unknown (``scan_out is x at cycle 2999 after the flush``) and
+the check found no line for chain 3. The cut now takes the stream behind
+the next chain's scan input buffer, and the check passed: chain 3 reads
+2,249 of 2,284 flip-flops with 1,508 of 3,752 bits wrong, every other
+chain as built (commit 4976993).
 
 4  Targets missed
 =================
@@ -253,11 +284,22 @@ come to about 119,000 cells before any clock tree or delay cell, as in
 release 1.1 (run 32), which leaves about 6,000 for both. The tree and its
 gates need about 3,700 and hold repair about 5,000 to 7,000.
 
-5  Not run
+5  The power goal's fault
+========================
+
+Sign-off refused the fault on its goals check ("fails = 'goals' is not a
+check that can catch a fault"), so the fault ``clock_tree_upsized`` is
+caught by the project's own check of the same goal. Sign-off's faults
+check, run with this fault alone on run 37's build and activity, passed
+in 955 s: the clean copy gave 41.207 mW and PASS, and the copy with every
+clock buffer made a BUFx24 and every gate an ICGx8DC (4,040 cells) gave
+53.111 mW and ``POWER GOAL FAIL``.
+
+6  Not run
 ==========
 
-The whole sign-off, the views, the faults check and the ``--record`` run
-were not made on run 37. The mutants, coverage and bench ran on the RTL of
+The whole sign-off, the views, the faults check with every fault and the
+``--record`` run were not made on run 37. The mutants, coverage and bench ran on the RTL of
 commit 0d23b90 (27 of 30 and 19 of 20 mutants, the new survivor an
 equivalent one: the local reset in the column marks' gate enable, whose
 registers have no reset).
