@@ -206,7 +206,10 @@ endpoint count) and timed as fast as no exception in a trial on run 37
 A second sign-off run on run 37 with that constraint timed every mode at
 SS, TT and FF in 13 to 15 minutes a scene. Its ``slack`` check passed (54
 of 54 items) and its ``electrical`` check passed (19 of 19). The worst
-figures are listed below.
+figures are listed below. Its ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks had not finished 70 minutes later (in release 1.1
+they end about 3.8 hours into a whole run) and the run was stopped, so
+they were not judged on release 1.2.
 
 =======  ==========  ==========  ==========
 Mode     Setup, SS   Hold, SS    Hold, FF
@@ -299,7 +302,11 @@ clock buffer made a BUFx24 and every gate an ICGx8DC (4,040 cells) gave
 ==========
 
 The whole sign-off, the views, the faults check with every fault and the
-``--record`` run were not made on run 37. The mutants, coverage and bench ran on the RTL of
+``--record`` run were not made on run 37. Sign-off's ``clocks``, ``sdc``,
+``constrained``, ``exceptions`` and ``gatesim`` checks were not judged on
+it, so the clock slew at TT rests on the project's own check after the
+tree, and the new shift exception's comments have not been read by the
+``exceptions`` check. The mutants, coverage and bench ran on the RTL of
 commit 0d23b90 (27 of 30 and 19 of 20 mutants, the new survivor an
 equivalent one: the local reset in the column marks' gate enable, whose
 registers have no reset).
