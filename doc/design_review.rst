@@ -180,12 +180,12 @@ each are listed below.
      - The tree script stops when a macro clock pin hangs on a gate, and an ICGx1 driving a 25 fF macro pin gives about 200 ps of slew at TT against 60 ps.
      - high
      - As PR-1. Every new gate and every copy of a gate gets a tree below it from the tree builder.
-     - ``make clock-slew`` at TT after the tree (run 37); sign-off clocks check
+     - ``make clock-slew`` at TT after the tree (run 37: 53.7 ps); sign-off clocks check, not yet run on release 1.2
    * - PR-3
      - A gate enable held at 1 by a mode's case analysis was said to leave its registers untimed in the flow's timer.
      - high
      - No enable holds a mode pin. The flow's timer was measured: it passes the clock through gates whose test enable is held at 1, and every register is clocked in every mode.
-     - ``scripts/hold_endpoints.tcl`` on the tree stage (run 34: 76,628 hold endpoints in ``mbist`` against 75,072 in 1.1); sign-off ``mbist`` hold at FF (run 37)
+     - ``scripts/hold_endpoints.tcl`` on the tree stage (run 34: 76,628 hold endpoints in ``mbist`` against 75,072 in 1.1); sign-off ``mbist`` hold at FF (run 37: +8.975 ps)
    * - PR-4
      - The SRAM Liberty charges 1.345 pJ on every clock edge, so a total-power goal would be met by clock-pin energy that a deselected macro does not draw.
      - high
@@ -195,7 +195,7 @@ each are listed below.
      - A positive minimum input delay for the ingress ports fails the locked limits, and a reference on the ingress leaf hands hold margin to the data mover.
      - high
      - The ports keep a minimum input delay of 0 from the mean arrival. Ingress hold is fixed inside the block by the shorter tree and by hold repair that keeps 10 ps of setup.
-     - Sign-off ``sdc`` and port-budget checks; ingress hold at FF (run 37)
+     - Ingress hold at FF (run 37: +12.4 ps); sign-off ``sdc`` check, not yet run on release 1.2
    * - R12-1
      - With each gate copied for every cluster of its registers, the equivalence check of the routed netlist finds the copies' latches without a partner and gives no answer.
      - high
@@ -205,7 +205,7 @@ each are listed below.
      - A copy's clock pin (2.19 fF) and its wire switch in every cycle, so 1,843 gates on the ungated tree raised the clock power by about 0.7 mW at sign-off while the new register gates saved 2.9 mW of sequential power.
      - high
      - Gates are copied once per tap column (510 gates), as ICGx1, and the leaves aim at 55 ps.
-     - Power estimates of the trial trees (run 36); sign-off power (run 34: 44.7 mW; run 37)
+     - Power estimates of the trial trees (run 36); sign-off power (run 34: 44.7 mW; run 37: 40.9 mW)
    * - R12-3
      - The shift exception leaves the D pins fed from the other clock without any hold check, and a scan capture that pulses both clocks in phase could load a changing ring byte.
      - medium
