@@ -6,9 +6,21 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 DELAY    = re.compile(r"^HB\d+xp67_ASAP7_75t_")
+
+
+def read_pending(path):
+    keys = {}
+    for line in Path(path).read_text().splitlines():
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        key, _, reason = text.partition(" ")
+        keys[key] = reason.strip()
+    return keys
 
 
 def components(path):
@@ -54,7 +66,14 @@ def main():
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--max-delay-cells", type=int, required=True)
     parser.add_argument("--max-insertion-ps", type=float, required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+
+    try:
+        pending = read_pending(args.pending)
+    except OSError as error:
+        print(f"FAIL {error}")
+        return 1
 
     cells = {name: master for name, master in components(args.def_file).items()
              if not PHYSICAL.match(master)}
@@ -66,19 +85,24 @@ def main():
     delay = [name for name, master in cells.items()
              if DELAY.match(master) or re.match(r"^hold\d+$", name)]
 
-    figures = (("routed cells", len(cells), args.max_cells, "{:.0f}"),
-               ("hold delay cells", len(delay), args.max_delay_cells, "{:.0f}"),
-               ("mean clk insertion, SS (ps)", mean_insertion(args.clock_report),
+    figures = (("target_routed_cells", "routed cells", len(cells), args.max_cells, "{:.0f}"),
+               ("target_delay_cells", "hold delay cells", len(delay), args.max_delay_cells, "{:.0f}"),
+               ("target_insertion", "mean clk insertion, SS (ps)", mean_insertion(args.clock_report),
                 args.max_insertion_ps, "{:.1f}"))
-    failed = False
-    print(f"{'figure':<30} {'value':>9} {'target':>9}")
-    for figure, value, limit, form in figures:
-        over = value > limit
-        failed |= over
-        print(f"{figure:<30} {form.format(value):>9} {form.format(limit):>9}"
-              + ("  over the target" if over else ""))
-    print("FAIL" if failed else "PASS")
-    return 1 if failed else 0
+    unlisted = 0
+    for key, figure, value, limit, form in figures:
+        text = f"{figure} {form.format(value)} against {form.format(limit)}"
+        if value <= limit:
+            print(f"PASS {key}: {text}")
+            if key in pending:
+                print(f"note: {key} is listed but met in this run")
+        elif key in pending:
+            print(f"OPEN {key}: {text} (listed)")
+        else:
+            print(f"FAIL {key}: {text}, not in {args.pending}")
+            unlisted += 1
+    print("PASS" if unlisted == 0 else "FAIL")
+    return 0 if unlisted == 0 else 1
 
 
 if __name__ == "__main__":

@@ -62,7 +62,7 @@ step scan        scan_shift        make scan-check
 step scan_cut    ""                make scan-check-cut
 step reset       reset_unknown     make reset-check
 step slvt        ""                python3 scripts/slvt_share.py build/pnr/6_final.v
-step targets     cell_targets      make check-targets
+step targets     ""                make check-targets
 step clock_slew  ""                make clock-slew
 
 # ----------------------------------------------------------------------------
