@@ -291,8 +291,10 @@ The block's supply pins are its vertical M7 straps, which run the full core
 height. The tile's grid reaches them from M8 and M9, which the block leaves
 free. The block's IR analysis feeds each rail where the tile's M8 straps are
 assumed to cross the M7 straps of the same net. The M8 straps are assumed
-every 40 um per net, VDD at y = 20 + 40k um and VSS at y = 40k um from the
-die's south edge, so that no strap end is more than 20 um from a feed point.
+every 40 um per net, VDD at y = 20, 60, 100 and 140 um and VSS at y = 40,
+80, 120 and 160 um from the die's south edge. The north 37.1 um of each VDD
+strap and the south 37.8 um of each VSS strap are therefore fed from one end
+only.
 The straps and feed points are listed below (Specification, section 7).
 
 ======  ===========================  ===================  ====================  ===========

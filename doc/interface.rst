@@ -108,10 +108,10 @@ every cycle. This holds at the farthest lane (lane 5).
 3.3  Destination and the bad-lane drop
 --------------------------------------
 
-``tdest[4:2]`` selects the lane and ``tdest[1:0]`` the column. Lanes 0 to 5
-exist. A beat addressed to lane 6 or 7 is accepted like any other, then
-dropped. It sets the bad-lane error bit (status bit 46) and has no other
-effect, and it does not count in the delivery rules below.
+``tdest[4:2]`` selects the lane and ``tdest[1:0]`` the column. Lanes 0 to
+LANES - 1 exist. A beat addressed to a higher lane number is accepted like
+any other, then dropped, and sets the bad-lane bit (section 7.3). It has no
+other effect, and it does not count in the delivery rules below.
 
 3.4  Delivery rules
 -------------------
@@ -289,12 +289,13 @@ Each rate of the block holds for traffic inside the envelope given below.
 | Rate                 | Condition                                                              |
 +======================+========================================================================+
 | 10 runs per cycle at | Both ports deliver beats of five runs in every cycle, spread over at   |
-| the ingress          | least ten columns, because a column unpacks one run per cycle. A lane  |
-|                      | passes on one beat per cycle, so ten columns also means at least three |
-|                      | lanes.                                                                 |
+| the ingress          | least ten columns, because a column unpacks one run per cycle. Inside  |
+|                      | the segment envelope a lane takes at most two runs per cycle, so ten   |
+|                      | runs per cycle need at least five lanes.                               |
 +----------------------+------------------------------------------------------------------------+
-| 1 segment per cycle  | No column takes part in more than half of the lane's segments, or that |
-| in each lane         | column's runs bypass its storage (the column holds no backlog when     |
+| 1 segment per cycle  | No column takes part in more than half of the lane's segments, or one  |
+| in each lane         | column takes part in more while the lane's other columns already hold  |
+|                      | their runs and its runs bypass its storage (it holds no backlog when   |
 |                      | they arrive). A column that takes part in every segment while it holds |
 |                      | a backlog limits the lane to about one segment every two cycles.       |
 +----------------------+------------------------------------------------------------------------+
@@ -340,11 +341,12 @@ every lane cycle of the window.
 7.1  Operations and ring_busy
 -----------------------------
 
-The ring is a shift register of 238 bytes (``RING_BYTES`` = 10 + 6 x 38),
-clocked by ``ring_clk``. Position 0 is next to ``ring_in`` and position 237
-drives ``ring_out``. ``ring_op`` is sampled at every rising ``ring_clk`` edge.
-An operation is taken at an edge where ``ring_op`` holds it and ``ring_busy``
-is low. At an edge where ``ring_busy`` is high, ``ring_op`` is ignored and
+The ring is a shift register of ``RING_BYTES`` = 10 + 38 x LANES bytes (238
+at six lanes), clocked by ``ring_clk``. Position 0 is next to ``ring_in`` and
+position ``RING_BYTES`` - 1 drives ``ring_out``. The positions and counts
+below are those of six lanes. ``ring_op`` is sampled at every rising
+``ring_clk`` edge. An operation is taken at an edge where ``ring_op`` holds it
+and ``ring_busy`` is low. At an edge where ``ring_busy`` is high, ``ring_op`` is ignored and
 nothing is queued. The operations are listed below.
 
 =======  =======  ================================================================
@@ -372,7 +374,7 @@ The ring positions are assigned as below.
 Position              Content
 ====================  =========================================================
 k, k = 0 to 9         Status byte k, snapshot bits 8k+7:8k (section 7.3)
-10 + 38L + j          Lane L byte j, L = 0 to 5, j = 0 to 37
+10 + 38L + j          Lane L byte j, L = 0 to LANES - 1, j = 0 to 37
 ====================  =========================================================
 
 The bytes of one lane are laid out as below, for column c = 0 to 3. Multibyte
@@ -396,7 +398,9 @@ capture, so the bytes shifted into positions 0 to 9 have no effect.
 7.3  Status snapshot
 --------------------
 
-The status snapshot holds 80 bits, listed below.
+The status snapshot holds 80 bits, listed below. The positions are those of
+LANES = 6. For other values the fields keep this order and are packed from
+bit 0, with LANES bits in each per-lane field.
 
 ========  ================================================================  ===================
 Bits      Content                                                           Cleared by
@@ -415,16 +419,22 @@ Bits      Content                                                           Clea
 ========  ================================================================  ===================
 
 A lane is idle when it holds no beat, run, segment or record and has no batch
-open. The error bits are sticky. Each is set by its event, described below,
-and cleared by a core reset or by the capture that reports it.
+open. Records that have left the lane for the egress staging banks no longer
+count. A beat that holds only padding and no ``tlast`` opens no batch and
+leaves the lane idle. The error bits are sticky. Each is set by its event,
+described below, and cleared by a core reset or by the capture that reports
+it.
 
 ==============  =====================================================  ==================================================
 Error           Event                                                  Effect on the data
 ==============  =====================================================  ==================================================
-bad lane        beat addressed to lane 6 or 7 (section 3.3)            the beat is dropped
+bad lane        beat addressed to a lane that does not exist (3.3)     the beat is dropped
 order           a column's storage is full while its lane waits for a  the lane, and through ``tready`` every lane, can
                 run of a column that has none (section 3.4)            stop until a core reset
-mismatch        column totals of a batch differ (section 4.2)          the batch ends at the smallest total
+mismatch        column totals of a batch differ (section 4.2), set     the batch ends at the smallest total
+                once one column has ended while another still holds
+                rows of the batch, which can be before the batch's
+                last ``tlast`` beat
 overflow        a column total exceeds 2^32 - 1 (section 4.3)          the run is clipped and later runs are dropped
 ==============  =====================================================  ==================================================
 
@@ -439,7 +449,9 @@ outside, it runs as follows.
 3. Each lane loads its bounds and truth table from its own ring bytes at its
    first batch boundary after the request reaches it. An idle lane loads at
    once, and a lane with a batch open loads when that batch ends, so every
-   segment of one batch is evaluated with one configuration.
+   segment of one batch is evaluated with one configuration. A lane that is
+   still merging a batch whose ``tlast`` beats were all taken loads when its
+   merge ends that batch.
 4. When every lane has loaded, the configured bit is set and the handshake
    completes, and ``ring_busy`` falls.
 
@@ -621,7 +633,7 @@ Status bit     Macro                           Instance
 6L+c, c = 0-3  column c storage, 256 x 64      ``u_lane_gen[L].u_lane.u_col_gen[c].u_column.u_sram``
 6L+4           output-run FIFO, 256 x 64       ``u_lane_gen[L].u_lane.u_run_fifo.u_sram``
 6L+5           selection queue, 128 x 64       ``u_lane_gen[L].u_lane.u_sel_fifo.u_sram``
-36 + b         staging bank b, 64 x 256        ``u_egress.u_stage_gen[b].u_sram``
+6 x LANES + b  staging bank b, 64 x 256        ``u_egress.u_stage_gen[b].u_sram``
 =============  ==============================  ====================================================
 
 The selection queue follows its lane's 256-address sequence, with its chip

@@ -540,8 +540,10 @@ generator puts the M7 straps on the M7 track grid, so they stand 5.504 um
 apart in the layout. 0.544 um is the widest M7 wire in the PDK's width
 table. The tile's M8 straps are assumed
 every 40 um per net. The IR analysis places its VDD sources on every VDD M7
-strap at y = 20 + 40k um and its VSS sources on every VSS M7 strap at
-y = 40k um, so no strap end is more than 20 um from a source. The feed
+strap at y = 20, 60, 100 and 140 um and its VSS sources on every VSS M7
+strap at y = 40, 80, 120 and 160 um. The core runs from y = 2.16 to
+177.12 um, so the north 37.1 um of each VDD strap and the south 37.8 um of
+each VSS strap are fed from one end only. The feed
 points are written from the routed DEF by scripts/ir_sources.py into
 signoff/rpe.sources.toml. The 3% limit,
 21 mV at 0.7 V, is the block's own drop from these feed points. The tile's
@@ -549,7 +551,8 @@ own drop is the tile's share.
 
 The drop of a strap of width w and sheet resistance Rs, fed at both ends a
 length L apart and loaded by a band of width p at current density J, is
-J p Rs L^2 / (8 w). J is 4.3 uA/um2 for planning, above the 3.9 uA/um2 that
+J p Rs L^2 / (8 w). An end of length L fed from one side drops
+J p Rs L^2 / (2 w). J is 4.3 uA/um2 for planning, above the 3.9 uA/um2 that
 the macro powers of the requirements give over the macro area. It is
 replaced by the power from the workload run's activity. The drop per rail is
 derived below, with sheet resistances from the PDK's layer RC values.
@@ -557,17 +560,20 @@ derived below, with sheet resistances from the PDK's layer RC values.
 ========================================  ============  =======  =======  =======  =========
 Part                                      Rs (ohm/sq)   p (um)   L (um)   w (um)   Drop (mV)
 ========================================  ============  =======  =======  =======  =========
-M7 strap                                  0.401         5.5      40.0     0.544    3.5
+M7 strap end, fed from one side           0.401         5.5      37.8     0.544    12.5
 M6 strap                                  0.380         5.4      5.5      0.288    0.1
 M5 strap                                  0.463         5.4      5.4      0.12     0.3
 M2 rail                                   0.832         0.54     5.4      0.018    0.4
 Vias M2-M5, M5-M6, M6-M7, one cut each                                             2.2
-Total at average density                                                           6.5
+Total at average density                                                           15.5
 ========================================  ============  =======  =======  =======  =========
 
-At the average density the drop is 6.5 mV of 21 mV, so a region at twice the
-average density, such as a dense part of the south strip, stays within the
-limit.
+At the average density the drop is 15.5 mV of 21 mV, set by the strap ends.
+Between two feed points an M7 strap drops 3.5 mV, and the total there is
+6.5 mV. A strap end therefore stays within the limit up to about 1.35 times
+the average density, and a region between feed points up to about three
+times. The sign-off analysis with these feed points and the workload's power
+gives the drop in the Integration notes, section 7.
 
 8  Clock structure
 ==================
