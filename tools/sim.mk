@@ -102,6 +102,57 @@ reset-check: sim-files
 	done; \
 	[ $$failed -eq 0 ]
 
+# ----------------------------------------------------------------------------
+# Rate and status layout runs
+# ----------------------------------------------------------------------------
+
+# Each run is NAME:LANES or NAME:LANES:BANK, BANK being the staging bank in
+# which a status run plants its MBIST fault. The top takes no parameter
+# override, so a lane count other than 6 is built from a copy of the
+# package with LANES changed. RATE_RTL_DIR points the RTL files at another
+# folder, whose sources are all taken, the package first, as for synthesis.
+RATE_RTL_DIR ?= rtl
+RATE_RTL      = $(filter-out $(RATE_RTL_DIR)/rpe_pkg.sv,$(sort $(wildcard $(RATE_RTL_DIR)/*.sv)))
+RATE_DIR     ?= build/rate
+RATE_TIMEOUT ?= 300
+RATE_RUNS    ?= egress_3of6:6 egress_4of6:6 egress_3of3:3 segments_6:6 segments_3:3 \
+                status_7:7:0 status_3:3:1 status_6:6:1
+RATE_FAULT    = +stuck_addr=17 +stuck_bit=200 +stuck_value=0
+RATE_ARGS    ?=
+
+RATE_CMD = $(SIM_ENV) timeout $(RATE_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
+           --build-threads $(SIM_THREADS) --cache $(RATE_DIR)/cache
+
+.PHONY: rate-check
+
+rate-check:
+	@set -f; mkdir -p $(RATE_DIR)/logs; count=0; failed=0; start=$$(date +%s); \
+	for entry in $(RATE_RUNS); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; lanes=$${rest%%:*}; bank=$${rest#*:}; \
+	  count=$$((count + 1)); \
+	  pkg=$(RATE_RTL_DIR)/rpe_pkg.sv; \
+	  if [ "$$lanes" != 6 ]; then \
+	    mkdir -p $(RATE_DIR)/pkg_L$$lanes; \
+	    sed -E "s/^([[:space:]]*localparam[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)[0-9]+;/\1$$lanes;/" \
+	      $$pkg > $(RATE_DIR)/pkg_L$$lanes/rpe_pkg.sv; \
+	    pkg=$(RATE_DIR)/pkg_L$$lanes/rpe_pkg.sv; \
+	    if ! grep -Eq "^[[:space:]]*localparam[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*$$lanes;" $$pkg; then \
+	      echo "FAIL      -  $$name: no LANES parameter to set in $(RATE_RTL_DIR)/rpe_pkg.sv"; \
+	      failed=$$((failed + 1)); continue; \
+	    fi; \
+	  fi; \
+	  list=$(RATE_DIR)/$$name.f; \
+	  printf '%s\n' $$pkg $(RATE_RTL) $(MODEL_FILES) tb/rpe_rate_tb.sv > $$list; \
+	  fault=""; \
+	  [ "$$bank" = "$$rest" ] || fault="+stuck_macro=u_egress.u_stage_gen[$$bank].u_sram $(RATE_FAULT)"; \
+	  tools/sim_run.sh $(RATE_DIR)/logs/$$name.log 'RATE PASS' \
+	    $(RATE_CMD) -f $$list --top rpe_rate_tb --seed $(SEED) +run=$$name +seed=$(SEED) $$fault \
+	    +period_ns=$(SIM_PERIOD) $(RATE_ARGS) < /dev/null || failed=$$((failed + 1)); \
+	  grep -a -E '^(FIGURE|snapshot|expected|bits that differ)' $(RATE_DIR)/logs/$$name.log | sed 's/^/      /'; \
+	done; \
+	echo "$$count runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(sim_including_goal)
 
 include tools/trace.mk
