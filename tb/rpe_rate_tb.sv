@@ -298,6 +298,52 @@ module rpe_rate_tb;
     end
   endfunction
 
+  // Mismatch: columns 0 to 2 deliver 10 rows and column 3 only 8,
+  // so the batch ends at row 7 and the reference sees the runs up to it
+  function automatic void make_mismatch_runs(input int lane);
+    for (int c = 0; c < COLUMNS; c++) begin
+      run_value[lane][c].delete();
+      run_length[lane][c].delete();
+      for (int k = 0; k < (c == 3 ? 4 : 5); k++) begin
+        run_value[lane][c].push_back(k % 2 == 0 ? passing_value(lane, c) : failing_value(lane, c));
+        run_length[lane][c].push_back(2);
+      end
+    end
+    make_lane_beats(lane);
+    for (int c = 0; c < 3; c++) begin
+      void'(run_value[lane][c].pop_back());
+      void'(run_length[lane][c].pop_back());
+    end
+  endfunction
+
+  // Every column runs past 2^32 - 1 rows alike. 65,536 runs of 65,535 rows
+  // and one of 65,534 end at row 0xFFFFFFFD, so the next run of two rows
+  // is clipped to row 0xFFFFFFFE and the run after it is dropped.
+  function automatic void make_overflow_runs(input int lane);
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [31:0] value;
+      value = passing_value(lane, c);
+      run_value[lane][c].delete();
+      run_length[lane][c].delete();
+      for (int k = 0; k < 65536; k++) begin
+        run_value[lane][c].push_back(value);
+        run_length[lane][c].push_back(65535);
+      end
+      run_value[lane][c].push_back(value);
+      run_length[lane][c].push_back(65534);
+      run_value[lane][c].push_back(value);
+      run_length[lane][c].push_back(2);
+      run_value[lane][c].push_back(value);
+      run_length[lane][c].push_back(7);
+    end
+    make_lane_beats(lane);
+    for (int c = 0; c < COLUMNS; c++) begin
+      void'(run_value[lane][c].pop_back());
+      void'(run_length[lane][c].pop_back());
+      run_length[lane][c][run_length[lane][c].size() - 1] = 1;
+    end
+  endfunction
+
   // Full beats of five runs, the last beat of a column padded and marked
   function automatic void make_lane_beats(input int lane);
     for (int c = 0; c < COLUMNS; c++) begin
@@ -447,6 +493,7 @@ module rpe_rate_tb;
   bit traffic_on;
   bit random_choice;
   bit rules_off;
+  bit bad_lane_beat;
 
   // Delivery state
   longint rows_in    [LANES][COLUMNS];
@@ -514,6 +561,15 @@ module rpe_rate_tb;
     int lane;
     int column;
     if (port_busy[port]) return;
+    if (bad_lane_beat && port == 1) begin
+      bad_lane_beat = 1'b0;
+      port_busy[port] = 1'b1;
+      port_lane[port] = 7;
+      port_column[port] = random_below(COLUMNS);
+      port_beat[port] = random_wide();
+      port_spare[port] = random_word();
+      return;
+    end
     if (random_choice) begin
       for (int l = 0; l < LANES; l++) if (port_choice(port, l) >= 0) lanes.push_back(l);
       if (lanes.size() == 0) return;
@@ -541,12 +597,13 @@ module rpe_rate_tb;
     int column;
     lane = port_lane[port];
     column = port_column[port];
-    for (int k = 0; k < RUNS; k++) rows_in[lane][column] += longint'(port_beat[port][48*k +: 16]);
-    if (port_beat[port][240]) column_end[lane][column] = 1'b1;
-    next_beat[lane][column]++;
     port_busy[port] = 1'b0;
     beats_in++;
     progress_cycle = cycle;
+    if (lane >= LANES) return;
+    for (int k = 0; k < RUNS; k++) rows_in[lane][column] += longint'(port_beat[port][48*k +: 16]);
+    if (port_beat[port][240]) column_end[lane][column] = 1'b1;
+    next_beat[lane][column]++;
   endfunction
 
   // Both ports choose against the same rows, those of earlier cycles
@@ -951,8 +1008,9 @@ module rpe_rate_tb;
     end
   endtask
 
-  // A staging bank fault found by MBIST, then an order error on the top
-  // lane, each read back through a capture
+  // A staging bank fault found by MBIST, then a bad-lane beat with a
+  // mismatch on lane 1 and an overflow on lane 0, then an order error on
+  // the top lane, each read back through a capture
   task automatic run_status();
     logic [STATUS_BITS-1:0] status;
     logic [STATUS_BITS-1:0] want;
@@ -974,7 +1032,7 @@ module rpe_rate_tb;
              ST_OVERFLOW, ST_USED);
 
     // MBIST with the fault planted
-    make_config(12'h000);
+    make_config({3'd3, 3'd1, 3'd3, 3'd1});
     reset_traffic();
     power_up(1'b1);
     ring_load();
@@ -995,11 +1053,41 @@ module rpe_rate_tb;
     want[ST_IDLE +: LANES] = '1;
     compare_status(status, want, "after MBIST");
 
-    // Order error: column 0 of the top lane alone, until the ports stop
+    // Bad lane, mismatch and overflow, sent to the end and checked record
+    // by record
     core_reset_to_functional();
     ring_update();
     wait_ports_open("after MBIST");
     if (failed) return;
+    fed[0] = 1'b1;
+    fed[1] = 1'b1;
+    make_overflow_runs(0);
+    make_mismatch_runs(1);
+    build_reference(0);
+    build_reference(1);
+    bad_lane_beat = 1'b1;
+    random_choice = 1'b0;
+    traffic_on = 1'b1;
+    progress_cycle = cycle;
+    while ((beats_out < expected_total || bad_lane_beat || port_busy[0] || port_busy[1]) && !failed)
+      @(negedge clk);
+    repeat (200) @(negedge clk);
+    traffic_on = 1'b0;
+    if (failed) return;
+    $display("errors sent by cycle %0d: %0d beats in, %0d beats out", cycle, beats_in, beats_out);
+    capture(status);
+    if (failed) return;
+    want = '0;
+    want[ST_CONFIGURED] = 1'b1;
+    want[ST_IDLE +: LANES] = '1;
+    want[ST_BAD_LANE] = 1'b1;
+    want[ST_MISMATCH + 1] = 1'b1;
+    want[ST_OVERFLOW + 0] = 1'b1;
+    compare_status(status, want, "after the bad lane, mismatch and overflow");
+
+    // Order error: column 0 of the top lane alone, until the ports stop
+    reset_traffic();
+    beats_in = 0;
     fed[top] = 1'b1;
     for (int i = 0; i < ORDER_BEATS; i++) begin
       logic [240:0] beat;
@@ -1040,6 +1128,7 @@ module rpe_rate_tb;
     traffic_on = 1'b0;
     random_choice = 1'b0;
     rules_off = 1'b0;
+    bad_lane_beat = 1'b0;
     cycle = 0;
     cycle_limit = 400000;
     progress_cycle = 0;
