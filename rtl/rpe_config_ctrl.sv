@@ -124,7 +124,7 @@ module rpe_config_ctrl
     for (int lane = 0; lane < LANES; lane++) begin
       status[lane*LANE_MACROS +: LANE_MACROS] = lane_mbist_fail[lane];
     end
-    status[LANES*LANE_MACROS +: STAGE_BANKS] = stage_mbist_fail;
+    status[ST_STAGE_FAIL +: STAGE_BANKS]     = stage_mbist_fail;
     status[ST_MBIST_DONE]                    = mbist_done;
     status[ST_CONFIGURED]                    = configured;
     status[ST_IDLE +: LANES]                 = lane_idle;

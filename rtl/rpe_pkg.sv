@@ -38,14 +38,15 @@ package rpe_pkg;
   localparam int STATUS_W        = STATUS_BYTES * 8;
   localparam int RING_BYTES      = STATUS_BYTES + LANES * LANE_CFG_BYTES;
 
-  // Status snapshot bit positions
-  localparam int ST_MBIST_DONE   = 38;
-  localparam int ST_CONFIGURED   = 39;
-  localparam int ST_IDLE         = 40;
-  localparam int ST_BAD_LANE     = 46;
-  localparam int ST_ORDER        = 47;
-  localparam int ST_MISMATCH     = 53;
-  localparam int ST_OVERFLOW     = 59;
+  // Status snapshot bit positions, packed from bit 0 by LANES
+  localparam int ST_STAGE_FAIL   = LANES * LANE_MACROS;
+  localparam int ST_MBIST_DONE   = ST_STAGE_FAIL + STAGE_BANKS;
+  localparam int ST_CONFIGURED   = ST_MBIST_DONE + 1;
+  localparam int ST_IDLE         = ST_CONFIGURED + 1;
+  localparam int ST_BAD_LANE     = ST_IDLE + LANES;
+  localparam int ST_ORDER        = ST_BAD_LANE + 1;
+  localparam int ST_MISMATCH     = ST_ORDER + LANES;
+  localparam int ST_OVERFLOW     = ST_MISMATCH + LANES;
 
   // Ring operations
   localparam logic [1:0] RING_HOLD    = 2'd0;
