@@ -167,27 +167,44 @@ The stages of the egress path are listed below.
 Step   Action                                                           Place
 =====  ===============================================================  ======================
 1      Lane egress starts a beat at its first record or mark and        Lane channel
-       sends ``credit_req``
+       holds ``credit_req`` high while any beat is started
 2      Request carried to the packer through registers                  South strip
-3      One grant per cycle, round-robin among lanes with requests       Egress region
-       pending (0 to 2 per lane)
-4      Grant carried back through registers                             South strip
+3      One future bus slot per cycle given round-robin to a lane        Egress region
+       with ``credit_req`` high, nine cycles before it reaches the
+       packer
+4      Grant sent when the slot is due at the lane's hop, carried       South strip
+       back through registers
 5      Beat closed with four records and the next item known, or at     Lane channel
-       a mark (``m_tlast``), then inserted into an empty bus slot
+       a mark (``m_tlast``), then inserted in the granted slot
 6      One register hop per lane to the packer                          South strip
 7      Write into the staging banks, alternately, bus first             Egress region
 8      Read back into the three-beat output stage                       West end of the strip
 =====  ===============================================================  ======================
 
-The credit pool is the free staging space (128 beats) minus the outstanding
-grants. Each lane holds at most two requests or credits, one per beat
-register, so at most 12 grants are outstanding and the pool limits only
-when the staging banks hold more than 116 beats, that is, after ``m_tready``
-has been low. Credits go only to lanes with a started beat, so idle lanes
-hold none. The request is sent when the beat is started, so its round trip
-overlaps the cycles in which the beat fills. The number of transport
-registers on the request and grant paths follows from the wire lengths, and
-the egress run measures the rate.
+A grant is both a staging credit and one slot of the collection bus. A
+grant issued in cycle t lets lane L insert in t+2, and its beat reaches the
+packer in t+3+L. The packer gives each slot 3 + ``LANES`` cycles ahead, so
+that the grant for the farthest lane still leaves in time, and holds the
+owner of every slot given until it is due at that lane. Each slot therefore
+has one owner, no two inserts meet, and the insert selects the hop input
+from registers. The round robin runs over the slots and not over requests,
+so every lane with a started beat takes an equal share of the bus whatever
+its place on it, and a single lane takes every slot. Because ``tready`` is
+common to all lanes, the block runs at the rate of its most starved lane,
+which this equal share sets to 1/n of the bus for n busy lanes.
+
+A slot whose owner has no closed beat passes empty, and its credit returns
+to the pool in the cycle the slot reaches the packer. The credit pool is the
+free staging space (64 beats) minus the slots given and not yet arrived, at
+most nine, so it limits only after ``m_tready`` has been low. Idle lanes
+are given no slots.
+
+A bank that leaves in a slot takes its next record in the same cycle, so a
+lane with every slot keeps its full rate on three banks. Where a run beat
+and a range beat are both closed, the older goes first. A closed range beat
+already has its next record in the head of the selection queue, which holds
+two, so where the lane's slots come four or more cycles apart the range
+beat goes first instead.
 
 The bus cannot stall, so a staging write from the bus always wins over a
 staging read. The output mux select is a flip-flop at the west end, and
@@ -241,7 +258,7 @@ Pin capture and broadcast      2 x (240 data + 5 dest + last + accept)          
 Credit counters, ready         6 x 3 + 3                                           21
 Egress output stage            3 x (256 + 4 + 1 + 4 + 1)                           798
 Staging beat tags              64 x 9 (record count, last, kind, lane)             576
-Egress control                 pointers, pool, pending counts, transport           about 100
+Egress control                 pointers, pool, slot owners, transport              about 100
 Egress BIST engine                                                                 about 20
 Configuration ring             238 x 8 + control                                   about 1,925
 Configuration control          80 snapshot + 19 sticky + control                   about 130

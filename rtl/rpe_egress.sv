@@ -42,6 +42,11 @@ module rpe_egress
   localparam int TAG_GROUPS  = STAGE_USED / TAG_GROUP;
   localparam int TAG_GROUP_W = $clog2(TAG_GROUP);
 
+  // A grant in cycle t lets lane L insert in t+2, and its beat reaches the
+  // packer in t+3+L. Bit p of due marks a slot that arrives p cycles ahead.
+  localparam int SLOT_LEAD   = 3;
+  localparam int SLOT_W      = SLOT_LEAD + LANES;
+
   typedef struct packed {
     logic               bank;
     logic               kind;
@@ -50,14 +55,18 @@ module rpe_egress
     logic [RECORDS-1:0] keep;
   } tag_t;
 
-  // Credits
-  logic [LANES-1:0][1:0]                   pending;
-  logic [LANES-1:0]                        asking;
+  // Credits and bus slots
+  logic [LANES-1:0]                        active;
   logic [LANES-1:0]                        ahead;
-  logic [LANES-1:0]                        grant;
+  logic [LANES-1:0]                        choice;
+  logic [LANE_W-1:0]                       chosen;
   logic [LANE_W-1:0]                       last_grant;
+  logic                                    decide;
+  logic [LANES-1:0]                        grant;
+  logic [SLOT_W-1:0]                       due;
+  logic [LANE_W-1:0]                       owner [SLOT_LEAD:SLOT_W-1];
+  logic                                    missed;
   logic [COUNT_W-1:0]                      credits;
-  logic                                    grant_enable;
 
   // Staging
   logic                                    write;
@@ -106,59 +115,84 @@ module rpe_egress
   logic                                    bist_ebit;
 
   // ==========================================================================
-  // Credit requests and grants
+  // Bus slots and credits
   // ==========================================================================
 
-  // A lane asks for a credit when it starts a beat and holds at most two
-  // requests. Only lanes that ask are granted, so idle lanes hold nothing.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pending[lane] <= '0;
-      end else begin
-        pending[lane] <= pending[lane] + 2'(credit_req[lane]) - 2'(grant[lane]);
-      end
+  // Each cycle one bus slot is given, round robin, to a lane with a started
+  // beat. The slot is given SLOT_W cycles before it reaches the packer, in
+  // time for the last lane, and its grant leaves when it is due at the
+  // owner's hop. Lanes farther up the bus would otherwise win every slot, and
+  // tready, which all lanes share, would follow the most starved lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= '0;
+    end else begin
+      active <= credit_req;
     end
-
-    assign asking[lane] = pending[lane] != '0;
-    assign ahead[lane]  = asking[lane] && (lane > int'(last_grant));
   end
 
-  assign grant_enable = core_ready && !mbist_mode && (credits != '0);
+  // Round robin from the lane after the last owner
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ahead
+    assign ahead[lane] = active[lane] && (lane > int'(last_grant));
+  end
 
-  // Round robin from the lane after the last grant
   always_comb begin
-    grant = '0;
-    if (grant_enable) begin
-      if (ahead != '0) begin
-        grant = ahead & (~ahead + 1'b1);
-      end else begin
-        grant = asking & (~asking + 1'b1);
+    choice = '0;
+    if (ahead != '0) begin
+      choice = ahead & (~ahead + 1'b1);
+    end else begin
+      choice = active & (~active + 1'b1);
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (choice[lane]) begin
+        chosen = LANE_W'(lane);
       end
     end
+  end
+
+  assign decide = core_ready && !mbist_mode && (credits != '0) && (active != '0);
+
+  // Grant when the slot is due at its owner's hop
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    assign grant[lane] = due[SLOT_LEAD + lane] && (owner[SLOT_LEAD + lane] == LANE_W'(lane));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_grant   <= LANE_W'(LANES - 1);
+      due          <= '0;
       credit_grant <= '0;
     end else begin
       credit_grant <= grant;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (grant[lane]) begin
-          last_grant <= LANE_W'(lane);
-        end
+      due          <= {decide, due[SLOT_W-1:1]};
+      if (decide) begin
+        last_grant <= chosen;
       end
     end
   end
 
-  // Pool: staging space less the grants whose beats have not arrived. A
+  // Owners need no reset, because due qualifies them
+  always_ff @(posedge clk) begin
+    owner[SLOT_W-1] <= chosen;
+    for (int slot = SLOT_LEAD; slot < SLOT_W - 1; slot++) begin
+      owner[slot] <= owner[slot + 1];
+    end
+  end
+
+  // An owner with no closed beat leaves its slot empty, and the credit returns
+  assign missed = due[0] && !bus_in.valid;
+
+  // Pool: staging space less the slots given whose beats have not arrived. A
   // staging slot is returned when its beat is read out.
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= COUNT_W'(STAGE_USED);
     end else begin
-      credits <= credits - COUNT_W'(grant != '0) + COUNT_W'(read);
+      credits <= credits - COUNT_W'(decide) + COUNT_W'(read) + COUNT_W'(missed);
     end
   end
 

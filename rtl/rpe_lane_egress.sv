@@ -50,6 +50,7 @@ module rpe_lane_egress
   logic [BANKS-1:0]                closes;
   logic [BANKS-1:0]                marks;
   logic [BANKS-1:0]                sent;
+  logic [BANKS-1:0]                free;
   logic [BANKS-1:0][RECORDS-1:0]   load;
 
   // Output runs
@@ -67,6 +68,8 @@ module rpe_lane_egress
   logic [2:0]                      run_count;
 
   // Selection ranges
+  logic                            sel_open;
+  logic [2:0]                      sel_count;
   logic                            sel_begin;
   logic                            sel_filling;
   logic                            sel_take;
@@ -74,14 +77,16 @@ module rpe_lane_egress
   logic                            sel_close_mark;
 
   // Credits and insertion
-  logic [1:0]                      credits;
+  logic                            slot;
+  logic [1:0]                      gap;
+  logic                            sparse;
   logic                            run_ready;
   logic                            sel_ready;
   logic                            offer;
   logic                            insert;
   logic                            send_sel;
   logic [1:0]                      send_bank;
-  logic                            turn;
+  logic                            sel_older;
   logic                            data_clk;
   logic                            hop_valid;
   logic                            hop_kind;
@@ -95,11 +100,13 @@ module rpe_lane_egress
   // ==========================================================================
 
   // fill names the bank that gathers output runs and run_send the bank that
-  // goes out next, so the two banks leave in the order they were filled.
+  // goes out next, so the two banks leave in the order they were filled. A
+  // bank that is sent can start again in the same cycle.
+  assign free        = ~busy | sent;
   assign spare       = !fill;
   assign run_open    = busy[fill] && !closed[fill];
-  assign run_count   = count[fill];
-  assign run_begin   = !busy[fill] && (run_valid || run_at_mark);
+  assign run_count   = run_open ? count[fill] : 3'd0;
+  assign run_begin   = free[fill] && (run_valid || run_at_mark);
   assign run_filling = run_open || run_begin;
   assign run_full    = run_open && (run_count == 3'd4);
 
@@ -108,8 +115,9 @@ module rpe_lane_egress
   assign run_take       = run_filling && run_valid && !run_at_mark && !run_full;
 
   // The record that closes a full bank starts the other bank in the same
-  // cycle when that bank is free, so one lane takes a run in every cycle.
-  assign handoff = run_close_full && !busy[spare];
+  // cycle when that bank is free or leaving, so one lane takes a run in
+  // every cycle.
+  assign handoff = run_close_full && free[spare];
 
   assign run_pop      = run_take || handoff;
   assign run_mark_pop = run_close_mark;
@@ -133,7 +141,7 @@ module rpe_lane_egress
     closes[SEL] = sel_close_mark || sel_close_full;
     marks[SEL]  = sel_close_mark;
     for (int i = 0; i < RECORDS; i++) begin
-      load[SEL][i] = sel_take && (count[SEL] == 3'(i));
+      load[SEL][i] = sel_take && (sel_count == 3'(i));
     end
   end
 
@@ -155,14 +163,14 @@ module rpe_lane_egress
   // Selection-range beats
   // ==========================================================================
 
-  // credit_req carries one request per cycle. A range beat that would start
-  // together with a run beat waits one cycle.
-  assign sel_begin   = !busy[SEL] && (sel_valid || sel_at_mark) && !(run_begin || handoff);
-  assign sel_filling = (busy[SEL] && !closed[SEL]) || sel_begin;
+  assign sel_open    = busy[SEL] && !closed[SEL];
+  assign sel_count   = sel_open ? count[SEL] : 3'd0;
+  assign sel_begin   = free[SEL] && (sel_valid || sel_at_mark);
+  assign sel_filling = sel_open || sel_begin;
 
   assign sel_close_mark = sel_filling && sel_at_mark;
-  assign sel_close_full = sel_filling && sel_valid && !sel_at_mark && (count[SEL] == 3'd4);
-  assign sel_take       = sel_filling && sel_valid && !sel_at_mark && (count[SEL] != 3'd4);
+  assign sel_close_full = sel_filling && sel_valid && !sel_at_mark && (sel_count == 3'd4);
+  assign sel_take       = sel_filling && sel_valid && !sel_at_mark && (sel_count != 3'd4);
 
   assign sel_pop      = sel_take;
   assign sel_mark_pop = sel_close_mark;
@@ -182,20 +190,12 @@ module rpe_lane_egress
         closed[b] <= 1'b0;
         last[b]   <= 1'b0;
         count[b]  <= 3'd0;
-      end else if (sent[b]) begin
-        busy[b]   <= 1'b0;
-        closed[b] <= 1'b0;
-        count[b]  <= 3'd0;
       end else begin
-        if (starts[b]) begin
-          busy[b] <= 1'b1;
-        end
+        busy[b]   <= (busy[b] && !sent[b]) || starts[b];
+        closed[b] <= (closed[b] && !sent[b]) || closes[b];
+        count[b]  <= (sent[b] ? 3'd0 : count[b]) + 3'(|load[b]);
         if (closes[b]) begin
-          closed[b] <= 1'b1;
-          last[b]   <= marks[b];
-        end
-        if (|load[b]) begin
-          count[b] <= count[b] + 3'd1;
+          last[b] <= marks[b];
         end
       end
     end
@@ -231,46 +231,61 @@ module rpe_lane_egress
   // Credits and insertion
   // ==========================================================================
 
+  // credit_req holds while a beat is started. Each grant is a staging credit
+  // for the one cycle in which this hop's bus slot is free, and a slot that
+  // finds no closed beat passes empty.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_req <= 1'b0;
+      slot       <= 1'b0;
     end else begin
-      credit_req <= |starts;
+      credit_req <= (busy != '0) || (starts != '0);
+      slot       <= credit_grant;
     end
   end
 
-  // A closed beat goes into an empty slot when a credit is held. With both
-  // kinds closed the kinds take turns, so neither waits on the other.
+  // Slot spacing, sparse where the last two slots came four or more apart
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap    <= 2'd0;
+      sparse <= 1'b0;
+    end else if (slot) begin
+      gap    <= 2'd0;
+      sparse <= (gap == 2'd3);
+    end else if (gap != 2'd3) begin
+      gap <= gap + 2'd1;
+    end
+  end
+
+  // With both kinds closed the older beat goes first. A closed range beat
+  // already has its next record in the two-entry head of the selection
+  // queue, so it goes first where this lane's slots are sparse.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sel_older <= 1'b0;
+    end else if (sel_ready != run_ready) begin
+      sel_older <= sel_ready;
+    end
+  end
+
   assign run_ready = closed[run_send];
   assign sel_ready = closed[SEL];
-  assign offer     = (run_ready || sel_ready) && (credits != 2'd0);
-  assign insert    = offer && !bus_in.valid;
-  assign send_sel  = sel_ready && (!run_ready || turn);
+  assign offer     = run_ready || sel_ready;
+  assign insert    = slot && offer;
+  assign send_sel  = sel_ready && (!run_ready || sel_older || sparse);
   assign send_bank = send_sel ? 2'(SEL) : 2'(run_send);
 
   assign sent[0]   = insert && !send_sel && !run_send;
   assign sent[1]   = insert && !send_sel && run_send;
   assign sent[SEL] = insert && send_sel;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credits <= 2'd0;
-      turn    <= 1'b0;
-    end else begin
-      credits <= credits + 2'(credit_grant) - 2'(insert);
-      if (insert) begin
-        turn <= !send_sel;
-      end
-    end
-  end
-
   // ==========================================================================
   // Collection bus hop
   // ==========================================================================
 
-  // bus_in.valid arrives from the next lane late in the cycle, so it
-  // selects the hop input directly and the offered beat is prepared from
-  // registers.
+  // The packer grants a slot only where no beat passes, so the insert, which
+  // comes from registers, selects the hop input and the late bus_in.valid
+  // only sets the valid bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       hop_valid <= 1'b0;
@@ -278,31 +293,31 @@ module rpe_lane_egress
       hop_lane  <= 3'd0;
       hop_last  <= 1'b0;
       hop_keep  <= '0;
-    end else if (bus_in.valid) begin
+    end else if (insert) begin
       hop_valid <= 1'b1;
-      hop_kind  <= bus_in.kind;
-      hop_lane  <= bus_in.lane;
-      hop_last  <= bus_in.last;
-      hop_keep  <= bus_in.keep;
-    end else begin
-      hop_valid <= offer;
       hop_kind  <= send_sel;
       hop_lane  <= 3'(LANE_ID);
       hop_last  <= last[send_bank];
       hop_keep  <= keep[send_bank];
+    end else begin
+      hop_valid <= bus_in.valid;
+      hop_kind  <= bus_in.kind;
+      hop_lane  <= bus_in.lane;
+      hop_last  <= bus_in.last;
+      hop_keep  <= bus_in.keep;
     end
   end
 
   // Data loads only with a beat in the slot
   rpe_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (offer || bus_in.valid || rst),
+    .enable      (insert || bus_in.valid || rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    hop_data <= bus_in.valid ? bus_in.data : beat[send_bank];
+    hop_data <= insert ? beat[send_bank] : bus_in.data;
   end
 
   assign bus_out.valid = hop_valid;
