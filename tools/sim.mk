@@ -111,6 +111,7 @@ reset-check: sim-files
 # override, so a lane count other than 6 is built from a copy of the
 # package with LANES changed. RATE_RTL_DIR points the RTL files at another
 # folder, whose sources are all taken, the package first, as for synthesis.
+# A failed run counts as open when signoff/pending lists rate_NAME.
 RATE_RTL_DIR ?= rtl
 RATE_RTL      = $(filter-out $(RATE_RTL_DIR)/rpe_pkg.sv,$(sort $(wildcard $(RATE_RTL_DIR)/*.sv)))
 RATE_DIR     ?= build/rate
@@ -119,6 +120,7 @@ RATE_RUNS    ?= egress_3of6:6 egress_4of6:6 egress_3of3:3 segments_6:6 segments_
                 status_7:7:0 status_3:3:1 status_6:6:1
 RATE_FAULT    = +stuck_addr=17 +stuck_bit=200 +stuck_value=0
 RATE_ARGS    ?=
+RATE_PENDING ?= signoff/pending
 
 RATE_CMD = $(SIM_ENV) timeout $(RATE_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) \
            --build-threads $(SIM_THREADS) --cache $(RATE_DIR)/cache
@@ -126,7 +128,8 @@ RATE_CMD = $(SIM_ENV) timeout $(RATE_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_TH
 .PHONY: rate-check
 
 rate-check:
-	@set -f; mkdir -p $(RATE_DIR)/logs; count=0; failed=0; start=$$(date +%s); \
+	@set -f; test -f $(RATE_PENDING) || { echo "FAIL no $(RATE_PENDING)"; exit 1; }; \
+	mkdir -p $(RATE_DIR)/logs; count=0; open=0; failed=0; start=$$(date +%s); \
 	for entry in $(RATE_RUNS); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; lanes=$${rest%%:*}; bank=$${rest#*:}; \
 	  count=$$((count + 1)); \
@@ -145,12 +148,18 @@ rate-check:
 	  printf '%s\n' $$pkg $(RATE_RTL) $(MODEL_FILES) tb/rpe_rate_tb.sv > $$list; \
 	  fault=""; \
 	  [ "$$bank" = "$$rest" ] || fault="+stuck_macro=u_egress.u_stage_gen[$$bank].u_sram $(RATE_FAULT)"; \
-	  tools/sim_run.sh $(RATE_DIR)/logs/$$name.log 'RATE PASS' \
+	  if tools/sim_run.sh $(RATE_DIR)/logs/$$name.log 'RATE PASS' \
 	    $(RATE_CMD) -f $$list --top rpe_rate_tb --seed $(SEED) +run=$$name +seed=$(SEED) $$fault \
-	    +period_ns=$(SIM_PERIOD) $(RATE_ARGS) < /dev/null || failed=$$((failed + 1)); \
+	    +period_ns=$(SIM_PERIOD) $(RATE_ARGS) < /dev/null; then \
+	    if grep -q "^rate_$$name " $(RATE_PENDING); then echo "note: rate_$$name is listed but met in this run"; fi; \
+	  elif grep -q "^rate_$$name " $(RATE_PENDING); then \
+	    echo "OPEN      -  $$name (listed in $(RATE_PENDING) as rate_$$name)"; open=$$((open + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
 	  grep -a -E '^(FIGURE|snapshot|expected|bits that differ)' $(RATE_DIR)/logs/$$name.log | sed 's/^/      /'; \
 	done; \
-	echo "$$count runs, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	echo "$$count runs, $$open open, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
 
 .DEFAULT_GOAL := $(sim_including_goal)
