@@ -304,6 +304,14 @@ Each rate of the block holds for traffic inside the envelope given below.
 |                      | each kind per cycle.                                                   |
 +----------------------+------------------------------------------------------------------------+
 
+The segment rate is missed where both ports choose uniformly at random
+among the legal beats of all lanes, with two columns of each lane in half of
+its segments. Six lanes then form 0.68 to 0.73 segments per lane cycle and
+three lanes 0.89 to 0.92, against 1.000 with the lanes taken in turn. A lane
+whose column holds a backlog in its storage uses the storage's single port
+in every cycle, one write and one read per run, so its beats wait in its
+input FIFO and hold ``tready`` low while the other lanes run dry.
+
 The segment rate is seen at the ports only while the merge back-pressures
 the inputs. A segment counts as formed once the runs that close it have been
 accepted, so the count over a window is the number of segments merged plus
