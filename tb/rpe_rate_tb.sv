@@ -52,6 +52,10 @@ module rpe_rate_tb;
   localparam real EGRESS_FLOOR   = 0.999;
   localparam real SEGMENT_FLOOR  = 0.998;
 
+  // Entries 15, 13, 12 and 14 in turn give branch 1, 0, 1 and 0, all with
+  // filter 0
+  localparam logic [11:0] BRANCH_TOGGLE = {3'd2, 3'd0, 3'd0, 3'd2};
+
   // ----------------------------------------------------------------------------
   // Ports of the block
   // ----------------------------------------------------------------------------
@@ -296,6 +300,42 @@ module rpe_rate_tb;
       run_value[lane][c].push_back(passing_value(lane, c));
       run_length[lane][c].push_back(rows);
     end
+  endfunction
+
+  // Column 3 passes for the first rows of every period and fails for the
+  // rest. With a quiet table this gives a selection range and two output
+  // runs a period, or one range and two runs in the whole batch where the
+  // period is the batch.
+  function automatic void make_quiet_column(input int lane, input int rows, input int period,
+                                            input int passing);
+    int left;
+    run_value[lane][3].delete();
+    run_length[lane][3].delete();
+    left = rows;
+    while (left > 0) begin
+      int length;
+      length = passing < left ? passing : left;
+      run_value[lane][3].push_back(passing_value(lane, 3));
+      run_length[lane][3].push_back(length);
+      left -= length;
+      if (left == 0) break;
+      length = period - passing < left ? period - passing : left;
+      run_value[lane][3].push_back(failing_value(lane, 3));
+      run_length[lane][3].push_back(length);
+      left -= length;
+    end
+  endfunction
+
+  // Filter 1 on entries 12 to 15, where column 3 passes, and filter 0 with
+  // branch 0 everywhere else, so the segments cut by columns 0 and 1 merge
+  function automatic void make_quiet_lane(input int lane, input int rows, input int period,
+                                          input int passing);
+    logic [47:0] bits;
+    bits = '0;
+    for (int entry = 12; entry < 16; entry++) bits[3*entry +: 3] = 3'b001;
+    set_table(lane, bits);
+    make_lane_runs(lane, rows);
+    make_quiet_column(lane, rows, period, passing);
   endfunction
 
   // Mismatch: columns 0 to 2 deliver 10 rows and column 3 only 8,
@@ -913,7 +953,6 @@ module rpe_rate_tb;
   // One batch of the given rows on every listed lane, sent to the end and
   // checked record by record
   task automatic rate_run(input int lanes [$], input int rows, input logic [11:0] entries, input bit random_lanes);
-    string choice;
     power_up(1'b0);
     make_config(entries);
     reset_traffic();
@@ -928,6 +967,13 @@ module rpe_rate_tb;
       make_lane_beats(lanes[i]);
       build_reference(lanes[i]);
     end
+    send_traffic(random_lanes);
+  endtask
+
+  // Loads the configuration, then delivers every fed lane's beats and
+  // waits for every expected egress beat
+  task automatic send_traffic(input bit random_lanes);
+    string choice;
     ring_load();
     ring_update();
     wait_ports_open("set-up");
@@ -945,9 +991,9 @@ module rpe_rate_tb;
     begin
       string names;
       names = "";
-      foreach (lanes[i]) names = {names, i == 0 ? "" : ", ", $sformatf("%0d", lanes[i])};
-      $display("traffic from cycle %0d: lanes %s, %0d rows each, %0d egress beats expected", cycle, names, rows,
-               expected_total);
+      for (int lane = 0; lane < LANES; lane++)
+        if (fed[lane]) names = {names, names == "" ? "" : ", ", $sformatf("%0d", lane)};
+      $display("traffic from cycle %0d: lanes %s, %0d egress beats expected", cycle, names, expected_total);
     end
     while (beats_out < expected_total && !failed) @(negedge clk);
     repeat (200) @(negedge clk);
@@ -962,6 +1008,38 @@ module rpe_rate_tb;
 
   task automatic run_egress(input int lanes [$]);
     rate_run(lanes, 16000, {3'd2, 3'd3, 3'd1, 3'd0}, 1'b0);
+    if (failed) return;
+    figure_egress();
+  endtask
+
+  // Full lanes send one output run a cycle each, with filter 0 and the
+  // branch changing on every row. Quiet lanes get longer batches, so that
+  // they stay open over the whole egress window. A period of 0 gives each
+  // quiet lane one range at the start of its batch.
+  task automatic run_egress_mixed(input int full [$], input int quiet [$], input int period,
+                                  input int passing);
+    int rows;
+    int quiet_rows;
+    rows = 16000;
+    quiet_rows = rows + rows / 8;
+    power_up(1'b0);
+    make_config(BRANCH_TOGGLE);
+    reset_traffic();
+    rows_per_lane = rows;
+    foreach (full[i]) begin
+      fed[full[i]] = 1'b1;
+      make_lane_runs(full[i], rows);
+    end
+    foreach (quiet[i]) begin
+      fed[quiet[i]] = 1'b1;
+      make_quiet_lane(quiet[i], quiet_rows, period == 0 ? quiet_rows : period, passing);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!fed[lane]) continue;
+      make_lane_beats(lane);
+      build_reference(lane);
+    end
+    send_traffic(1'b0);
     if (failed) return;
     figure_egress();
   endtask
@@ -1116,6 +1194,15 @@ module rpe_rate_tb;
     compare_status(status, want, "after the order error");
   endtask
 
+  // A name ending in a digit gives the lane count, other runs need six
+  function automatic int run_lanes(input string name);
+    string tail;
+    if (name.len() == 0) return 6;
+    tail = name.substr(name.len() - 1, name.len() - 1);
+    if (tail < "0" || tail > "9") return 6;
+    return tail.atoi();
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------------
@@ -1165,20 +1252,22 @@ module rpe_rate_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) random_state = 1;
     $display("run %s, %0d lanes, seed %0d, clk period %0.3f ns", run_name, LANES, seed, clock_period());
-    if (run_name.len() > 0 && run_name.substr(run_name.len() - 1, run_name.len() - 1).atoi() != LANES)
-      fail($sformatf("the run is built for %s lanes, the package gives %0d",
-                     run_name.substr(run_name.len() - 1, run_name.len() - 1), LANES));
+    if (run_lanes(run_name) != LANES)
+      fail($sformatf("the run is built for %0d lanes, the package gives %0d", run_lanes(run_name), LANES));
 
     case (run_name)
-      "egress_3of6": run_egress('{0, 3, 5});
-      "egress_4of6": run_egress('{0, 1, 4, 5});
-      "egress_3of3": run_egress('{0, 1, 2});
+      "egress_3of6":      run_egress('{0, 3, 5});
+      "egress_4of6":      run_egress('{0, 1, 4, 5});
+      "egress_3of3":      run_egress('{0, 1, 2});
+      "egress_hold_high": run_egress_mixed('{0, 1, 2, 3}, '{4, 5}, 0, 6);
+      "egress_hold_low":  run_egress_mixed('{2, 3, 4, 5}, '{0, 1}, 0, 6);
+      "egress_trickle":   run_egress_mixed('{0, 1, 2, 3}, '{4, 5}, 40, 4);
       "segments_6",
-      "segments_3":  run_segments();
+      "segments_3":       run_segments();
       "status_7",
       "status_6",
-      "status_3":    run_status();
-      default:       fail("unknown run");
+      "status_3":         run_status();
+      default:            fail("unknown run");
     endcase
 
     if (misses != "") fail(misses);
