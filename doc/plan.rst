@@ -167,15 +167,17 @@ The stages of the egress path are listed below.
 Step   Action                                                           Place
 =====  ===============================================================  ======================
 1      Lane egress starts a beat at its first record or mark and        Lane channel
-       holds ``credit_req`` high while any beat is started
+       holds ``credit_req`` high while a beat is closed, starting or
+       filling from a queue that holds records
 2      Request carried to the packer through registers                  South strip
 3      One future bus slot per cycle given round-robin to a lane        Egress region
-       with ``credit_req`` high, nine cycles before it reaches the
-       packer
+       with ``credit_req`` high, 3 + ``LANES`` cycles before it
+       reaches the packer
 4      Grant sent when the slot is due at the lane's hop, carried       South strip
        back through registers
 5      Beat closed with four records and the next item known, or at     Lane channel
-       a mark (``m_tlast``), then inserted in the granted slot
+       a mark (``m_tlast``), then inserted in the granted slot or
+       in a slot that its owner above left free
 6      One register hop per lane to the packer                          South strip
 7      Write into the staging banks, alternately, bus first             Egress region
 8      Read back into the three-beat output stage                       West end of the strip
@@ -186,25 +188,37 @@ grant issued in cycle t lets lane L insert in t+2, and its beat reaches the
 packer in t+3+L. The packer gives each slot 3 + ``LANES`` cycles ahead, so
 that the grant for the farthest lane still leaves in time, and holds the
 owner of every slot given until it is due at that lane. Each slot therefore
-has one owner, no two inserts meet, and the insert selects the hop input
-from registers. The round robin runs over the slots and not over requests,
-so every lane with a started beat takes an equal share of the bus whatever
-its place on it, and a single lane takes every slot. Because ``tready`` is
+has one owner and no two inserts meet. The round robin runs over the slots
+and not over requests, so every lane that asks takes an equal share of the
+bus whatever its place on it, and a single lane takes every slot. Because ``tready`` is
 common to all lanes, the block runs at the rate of its most starved lane,
 which this equal share sets to 1/n of the bus for n busy lanes.
 
-A slot whose owner has no closed beat passes empty, and its credit returns
-to the pool in the cycle the slot reaches the packer. The credit pool is the
-free staging space (64 beats) minus the slots given and not yet arrived, at
-most nine, so it limits only after ``m_tready`` has been low. Idle lanes
-are given no slots.
+A lane asks for slots while it has a beat closed, closing or starting, or
+one filling from a queue that held a record in this cycle or the last. A
+beat that waits on an empty queue asks for nothing, so a lane that holds a
+part-filled beat between rare records takes no share of the bus. A slot
+whose owner has no closed beat passes on marked free, and the first lane
+below the owner with a closed beat fills it. That beat's bank starts again
+one cycle later, because the free mark arrives late at the hop. A slot that
+reaches the packer empty returns its credit to the pool. The credit pool is
+the free staging space (64 beats) minus the slots given and not yet
+arrived, at most 3 + ``LANES``, so it limits only after ``m_tready`` has
+been low. Idle lanes are given no slots.
 
-A bank that leaves in a slot takes its next record in the same cycle, so a
-lane with every slot keeps its full rate on three banks. Where a run beat
-and a range beat are both closed, the older goes first. A closed range beat
-already has its next record in the head of the selection queue, which holds
-two, so where the lane's slots come four or more cycles apart the range
-beat goes first instead.
+A bank that leaves in its own slot takes its next record in the same cycle,
+so a lane with every slot keeps one output run per cycle on its two run
+banks. The range bank closes in the cycle after its fourth record and has
+no second bank, so a lane alone takes at most 0.8 ranges per cycle, above
+the compactor's 0.5 ranges per segment. Where a run beat and a range beat
+are both closed, the kind that was ready alone most recently goes first,
+and the range beat goes first where the lane's slots come four or more
+cycles apart, because its next record is already in the two-entry head of
+the selection queue. The order between kinds is free at the port (Interface
+specification, section 5.4), but under that rule a run beat of a lane whose
+slots are sparse can wait for several range beats. A beat that closes in an
+idle block reaches ``m_tvalid`` 12 + ``LANES`` cycles after its last record
+or mark, because its slot is given 3 + ``LANES`` cycles ahead.
 
 The bus cannot stall, so a staging write from the bus always wins over a
 staging read. The output mux select is a flip-flop at the west end, and

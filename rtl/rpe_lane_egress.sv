@@ -50,6 +50,7 @@ module rpe_lane_egress
   logic [BANKS-1:0]                closes;
   logic [BANKS-1:0]                marks;
   logic [BANKS-1:0]                sent;
+  logic [BANKS-1:0]                sent_own;
   logic [BANKS-1:0]                free;
   logic [BANKS-1:0][RECORDS-1:0]   load;
 
@@ -77,6 +78,11 @@ module rpe_lane_egress
   logic                            sel_close_mark;
 
   // Credits and insertion
+  logic                            run_seen;
+  logic                            sel_seen;
+  logic                            run_coming;
+  logic                            sel_coming;
+  logic                            asking;
   logic                            slot;
   logic [1:0]                      gap;
   logic                            sparse;
@@ -88,7 +94,10 @@ module rpe_lane_egress
   logic [1:0]                      send_bank;
   logic                            sel_older;
   logic                            data_clk;
+  logic                            reuse;
+  logic                            own;
   logic                            hop_valid;
+  logic                            hop_free;
   logic                            hop_kind;
   logic [2:0]                      hop_lane;
   logic                            hop_last;
@@ -101,8 +110,8 @@ module rpe_lane_egress
 
   // fill names the bank that gathers output runs and run_send the bank that
   // goes out next, so the two banks leave in the order they were filled. A
-  // bank that is sent can start again in the same cycle.
-  assign free        = ~busy | sent;
+  // bank that leaves in its own slot can start again in the same cycle.
+  assign free        = ~busy | sent_own;
   assign spare       = !fill;
   assign run_open    = busy[fill] && !closed[fill];
   assign run_count   = run_open ? count[fill] : 3'd0;
@@ -231,15 +240,31 @@ module rpe_lane_egress
   // Credits and insertion
   // ==========================================================================
 
-  // credit_req holds while a beat is started. Each grant is a staging credit
-  // for the one cycle in which this hop's bus slot is free, and a slot that
-  // finds no closed beat passes empty.
+  // credit_req holds while a beat is closed, closing, starting, or filling
+  // from a queue that had a record in this cycle or the last. A beat that
+  // waits on an empty queue asks for nothing, because its slots would pass
+  // empty. Each grant is a staging credit for the one cycle in which this
+  // hop's bus slot is free.
+  assign run_coming = run_open && (run_valid || run_seen);
+  assign sel_coming = sel_open && (sel_valid || sel_seen);
+  assign asking     = ((closed & ~sent) != '0) || (closes != '0) || (starts != '0) || run_coming || sel_coming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_seen <= 1'b0;
+      sel_seen <= 1'b0;
+    end else begin
+      run_seen <= run_valid;
+      sel_seen <= sel_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_req <= 1'b0;
       slot       <= 1'b0;
     end else begin
-      credit_req <= (busy != '0) || (starts != '0);
+      credit_req <= asking;
       slot       <= credit_grant;
     end
   end
@@ -271,7 +296,9 @@ module rpe_lane_egress
   assign run_ready = closed[run_send];
   assign sel_ready = closed[SEL];
   assign offer     = run_ready || sel_ready;
-  assign insert    = slot && offer;
+  assign reuse     = !slot && bus_in.free;
+  assign insert    = (slot || reuse) && offer;
+  assign own       = slot && offer;
   assign send_sel  = sel_ready && (!run_ready || sel_older || sparse);
   assign send_bank = send_sel ? 2'(SEL) : 2'(run_send);
 
@@ -279,13 +306,27 @@ module rpe_lane_egress
   assign sent[1]   = insert && !send_sel && run_send;
   assign sent[SEL] = insert && send_sel;
 
+  // A beat sent in a free slot frees its bank one cycle later, because
+  // bus_in.free arrives too late for the record FIFO pops.
+  assign sent_own[0]   = own && !send_sel && !run_send;
+  assign sent_own[1]   = own && !send_sel && run_send;
+  assign sent_own[SEL] = own && send_sel;
+
   // ==========================================================================
   // Collection bus hop
   // ==========================================================================
 
-  // The packer grants a slot only where no beat passes, so the insert, which
-  // comes from registers, selects the hop input and the late bus_in.valid
-  // only sets the valid bit.
+  // The packer grants a slot only where no beat passes. A slot that its
+  // owner leaves empty goes on marked free, and a lane below the owner may
+  // fill it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_free <= 1'b0;
+    end else begin
+      hop_free <= (slot && !offer) || (bus_in.free && !insert);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hop_valid <= 1'b0;
@@ -321,6 +362,7 @@ module rpe_lane_egress
   end
 
   assign bus_out.valid = hop_valid;
+  assign bus_out.free  = hop_free;
   assign bus_out.kind  = hop_kind;
   assign bus_out.lane  = hop_lane;
   assign bus_out.last  = hop_last;
