@@ -217,7 +217,55 @@ each are listed below.
      - The SRAM clock leads by one buffer stage (Specification, section 8.3).
      - Clock check SRAM rows and delay-cell census (runs 35 and 37)
 
-3  Runs
+3  Egress slots
+===============
+
+The egress change that gives bus slots round robin (Specification, section
+3.3) was reviewed against the requirements, the plan and the RTL, with short
+runs of the lane egress units and the packer. The findings, their fixes and
+the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EG-1
+     - A lane asked for slots while any beat was started, so a lane holding a part-filled beat took 1/n of the slots and let them pass empty. Lanes 0 to 3 at one output run per cycle beside lanes 4 and 5 each holding one range gave 2.667 records per cycle, 2.717 where lanes 4 and 5 gave a range every 40 cycles.
+     - high
+     - A lane asks only while a beat is closed, closing, starting or filling from a queue that held a record in this cycle or the last. A slot that its owner leaves empty goes on marked free, and a lane below the owner fills it.
+     - ``make rate-check``: egress_hold_high and egress_hold_low 1.0000 beats per cycle (0.6667 before); egress_trickle 0.9289, listed as missed (runs 38 and 40)
+   * - EG-2
+     - The plan said a lane alone keeps its full rate on three banks, but the single range bank closes a cycle after its fourth record, so a lane alone takes 0.8 ranges per cycle.
+     - low
+     - The plan gives the range bank's rate, which is above the compactor's 0.5 ranges per segment.
+     - Specification, section 3.3
+   * - EG-3
+     - The plan said the older of two closed beats goes first, while the RTL sends the kind that was ready alone most recently.
+     - low
+     - The plan states the rule that is built. The order between kinds is free at the port.
+     - Specification, section 3.3
+   * - EG-4
+     - The plan gave the slot lead as nine cycles, true only at six lanes.
+     - low
+     - The plan gives 3 + ``LANES``.
+     - Specification, section 3.3
+   * - EG-5
+     - A lone record and batch end now reach ``m_tvalid`` 12 + ``LANES`` cycles later, up from 9 at lane 0, and the plan did not say so.
+     - low
+     - The plan gives the latency. No latency is specified at the port.
+     - Specification, section 3.3
+   * - EG-6
+     - Where a lane's slots come four or more cycles apart a closed range beat always goes first, and at five lanes with one record of each kind per cycle run beats waited up to 336 cycles while the rate stayed at 4.000.
+     - medium
+     - None. No requirement is broken, and the wait ends when the full run queue stops the merge. It is listed as a weakness.
+     - Review runs of the lane egress units only
+
+4  Runs
 =======
 
 The bench runs are selected with ``+test=NAME``: ``workload``, ``mbist``,
