@@ -312,6 +312,13 @@ whose column holds a backlog in its storage uses the storage's single port
 in every cycle, one write and one read per run, so its beats wait in its
 input FIFO and hold ``tready`` low while the other lanes run dry.
 
+The egress rate is missed where four lanes produce one output run per cycle
+beside two lanes that give a range and two output runs every 40 rows: the
+egress then sends 0.93 beats per cycle (3.72 records). The four lanes are
+held to their share of the egress, their merges stop, their input FIFOs
+fill and ``tready`` closes for every lane, so a lane often has no closed
+beat when its bus slot passes.
+
 The segment rate is seen at the ports only while the merge back-pressures
 the inputs. A segment counts as formed once the runs that close it have been
 accepted, so the count over a window is the number of segments merged plus
