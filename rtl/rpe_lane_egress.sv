@@ -50,7 +50,6 @@ module rpe_lane_egress
   logic [BANKS-1:0]                closes;
   logic [BANKS-1:0]                marks;
   logic [BANKS-1:0]                sent;
-  logic [BANKS-1:0]                sent_own;
   logic [BANKS-1:0]                free;
   logic [BANKS-1:0][RECORDS-1:0]   load;
 
@@ -94,10 +93,7 @@ module rpe_lane_egress
   logic [1:0]                      send_bank;
   logic                            sel_older;
   logic                            data_clk;
-  logic                            reuse;
-  logic                            own;
   logic                            hop_valid;
-  logic                            hop_free;
   logic                            hop_kind;
   logic [2:0]                      hop_lane;
   logic                            hop_last;
@@ -110,8 +106,8 @@ module rpe_lane_egress
 
   // fill names the bank that gathers output runs and run_send the bank that
   // goes out next, so the two banks leave in the order they were filled. A
-  // bank that leaves in its own slot can start again in the same cycle.
-  assign free        = ~busy | sent_own;
+  // bank that is sent can start again in the same cycle.
+  assign free        = ~busy | sent;
   assign spare       = !fill;
   assign run_open    = busy[fill] && !closed[fill];
   assign run_count   = run_open ? count[fill] : 3'd0;
@@ -296,9 +292,7 @@ module rpe_lane_egress
   assign run_ready = closed[run_send];
   assign sel_ready = closed[SEL];
   assign offer     = run_ready || sel_ready;
-  assign reuse     = !slot && bus_in.free;
-  assign insert    = (slot || reuse) && offer;
-  assign own       = slot && offer;
+  assign insert    = slot && offer;
   assign send_sel  = sel_ready && (!run_ready || sel_older || sparse);
   assign send_bank = send_sel ? 2'(SEL) : 2'(run_send);
 
@@ -306,27 +300,13 @@ module rpe_lane_egress
   assign sent[1]   = insert && !send_sel && run_send;
   assign sent[SEL] = insert && send_sel;
 
-  // A beat sent in a free slot frees its bank one cycle later, because
-  // bus_in.free arrives too late for the record FIFO pops.
-  assign sent_own[0]   = own && !send_sel && !run_send;
-  assign sent_own[1]   = own && !send_sel && run_send;
-  assign sent_own[SEL] = own && send_sel;
-
   // ==========================================================================
   // Collection bus hop
   // ==========================================================================
 
-  // The packer grants a slot only where no beat passes. A slot that its
-  // owner leaves empty goes on marked free, and a lane below the owner may
-  // fill it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hop_free <= 1'b0;
-    end else begin
-      hop_free <= (slot && !offer) || (bus_in.free && !insert);
-    end
-  end
-
+  // The packer grants a slot only where no beat passes, so the insert, which
+  // comes from registers, selects the hop input and the late bus_in.valid
+  // only sets the valid bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       hop_valid <= 1'b0;
@@ -362,7 +342,6 @@ module rpe_lane_egress
   end
 
   assign bus_out.valid = hop_valid;
-  assign bus_out.free  = hop_free;
   assign bus_out.kind  = hop_kind;
   assign bus_out.lane  = hop_lane;
   assign bus_out.last  = hop_last;

@@ -61,7 +61,6 @@ package rpe_pkg;
   // Collection bus slot
   typedef struct packed {
     logic                valid;
-    logic                free;
     logic                kind;
     logic [2:0]          lane;
     logic                last;
