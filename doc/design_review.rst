@@ -237,8 +237,8 @@ the runs that cover them are listed below.
    * - EG-1
      - A lane asked for slots while any beat was started, so a lane holding a part-filled beat took 1/n of the slots and let them pass empty. Lanes 0 to 3 at one output run per cycle beside lanes 4 and 5 each holding one range gave 2.667 records per cycle, 2.717 where lanes 4 and 5 gave a range every 40 cycles.
      - high
-     - A lane asks only while a beat is closed, closing, starting or filling from a queue that held a record in this cycle or the last. A slot that its owner leaves empty goes on marked free, and a lane below the owner fills it.
-     - ``make rate-check``: egress_hold_high and egress_hold_low 1.0000 beats per cycle (0.6667 before); egress_trickle 0.9289, listed as missed (runs 38 and 40)
+     - A lane asks only while a beat is closed, closing, starting or filling from a queue that held a record in this cycle or the last. Reusing an empty slot below its owner was built and taken out again, because its late select cost about 1,800 delay cells (run 40).
+     - ``make rate-check``: egress_hold_high and egress_hold_low 1.0000 beats per cycle (0.6667 before); egress_trickle 0.8741, listed as missed (runs 38, 40 and 41)
    * - EG-2
      - The plan said a lane alone keeps its full rate on three banks, but the single range bank closes a cycle after its fourth record, so a lane alone takes 0.8 ranges per cycle.
      - low

@@ -306,7 +306,7 @@ Each rate of the block holds for traffic inside the envelope given below.
 
 The segment rate is missed where both ports choose uniformly at random
 among the legal beats of all lanes, with two columns of each lane in half of
-its segments. Six lanes then form 0.68 to 0.73 segments per lane cycle and
+its segments. Six lanes then form 0.70 to 0.74 segments per lane cycle and
 three lanes 0.89 to 0.92, against 1.000 with the lanes taken in turn. A lane
 whose column holds a backlog in its storage uses the storage's single port
 in every cycle, one write and one read per run, so its beats wait in its
@@ -314,7 +314,7 @@ input FIFO and hold ``tready`` low while the other lanes run dry.
 
 The egress rate is missed where four lanes produce one output run per cycle
 beside two lanes that give a range and two output runs every 40 rows: the
-egress then sends 0.93 beats per cycle (3.72 records). The four lanes are
+egress then sends 0.87 beats per cycle (3.50 records). The four lanes are
 held to their share of the egress, their merges stop, their input FIFOs
 fill and ``tready`` closes for every lane, so a lane often has no closed
 beat when its bus slot passes.

@@ -176,8 +176,7 @@ Step   Action                                                           Place
 4      Grant sent when the slot is due at the lane's hop, carried       South strip
        back through registers
 5      Beat closed with four records and the next item known, or at     Lane channel
-       a mark (``m_tlast``), then inserted in the granted slot or
-       in a slot that its owner above left free
+       a mark (``m_tlast``), then inserted in the granted slot
 6      One register hop per lane to the packer                          South strip
 7      Write into the staging banks, alternately, bus first             Egress region
 8      Read back into the three-beat output stage                       West end of the strip
@@ -198,15 +197,14 @@ A lane asks for slots while it has a beat closed, closing or starting, or
 one filling from a queue that held a record in this cycle or the last. A
 beat that waits on an empty queue asks for nothing, so a lane that holds a
 part-filled beat between rare records takes no share of the bus. A slot
-whose owner has no closed beat passes on marked free, and the first lane
-below the owner with a closed beat fills it. That beat's bank starts again
-one cycle later, because the free mark arrives late at the hop. A slot that
-reaches the packer empty returns its credit to the pool. The credit pool is
+whose owner has no closed beat passes empty, and its credit returns to the
+pool when it reaches the packer. No other lane may fill it, because the
+insert selects the hop input from this lane's registers alone. The credit pool is
 the free staging space (64 beats) minus the slots given and not yet
 arrived, at most 3 + ``LANES``, so it limits only after ``m_tready`` has
 been low. Idle lanes are given no slots.
 
-A bank that leaves in its own slot takes its next record in the same cycle,
+A bank that leaves in a slot takes its next record in the same cycle,
 so a lane with every slot keeps one output run per cycle on its two run
 banks. The range bank closes in the cycle after its fourth record and has
 no second bank, so a lane alone takes at most 0.8 ranges per cycle, above
