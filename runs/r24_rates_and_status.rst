@@ -1,40 +1,43 @@
-================================================================
-Runs 38 and 39: egress and segment rates, status at 3 to 7 lanes
-================================================================
+=================================================================
+Runs 38 to 41: egress and segment rates, status at 3 to 7 lanes
+=================================================================
 
 Run 38 is the rate and status testbench (``tb/rpe_rate_tb.sv``, ``make
-rate-check``) on the RTL of commit 5d84dec and on the mended RTL. Its
-traffic is that of the Interface specification, section 6, rows 2 and 3, at
-the ports only: full beats, each port presenting a beat whenever a legal one
-exists, ``m_tready`` high. Its status runs build the block at seven and three
-lanes from a copy of the package and read a staging bank fault, the error
-bits and an order error on the top lane through ring captures. Run 39 is the
-layout of the mended RTL from synthesis to GDS.
+rate-check``) on the RTL of commit 5d84dec and on each mend. Its traffic is
+that of the Interface specification, section 6, rows 2 and 3, driven and
+watched at the ports: full beats, each port presenting a beat whenever a
+legal one exists, ``m_tready`` high. Its status runs build the block at seven
+and three lanes from a copy of the package and read a staging bank fault,
+the error bits and an order error on the top lane through ring captures.
+Runs 39, 40 and 41 are whole layouts, from synthesis to GDS, of the RTL at
+commits 06eda86, 84b77ec and debf381.
 
 1  Rate and status runs
 =======================
 
-The runs and their figures before and after the mends are listed below, all
-with seed 1. Egress figures are beats per cycle over the middle of the output,
-from the 1,000th beat to the 1,000th before the last. Segment figures are the
-lowest lane's segments per lane cycle between its records nearest to 25% and
-75% of its rows.
+The runs and their figures are listed below, all with seed 1. Egress figures
+are beats per cycle over the middle of the output, from the 1,000th beat to
+the 1,000th before the last. Segment figures are the lowest lane's segments
+per lane cycle between its records nearest to 25% and 75% of its rows.
 
-=============  =====  ==============================================  ==========  ==========
-Run            Lanes  Traffic                                         5d84dec     3eb480e+
-=============  =====  ==============================================  ==========  ==========
-egress_3of6    6      lanes 0, 3, 5, 1.5 records a segment, in turn   0.8107      1.0000
-egress_4of6    6      lanes 0, 1, 4, 5                                0.8178      1.0000
-egress_3of3    3      lanes 0, 1, 2                                   0.7848      1.0000
-segments_6     6      every lane, random choice of lane               0.6800      0.6800
-segments_3     3      every lane, random choice of lane               0.8883      0.8883
-status_7       7      bank 0 fault, errors, order error on lane 6     fail        pass
-status_3       3      bank 1 fault, errors, order error on lane 2     fail        pass
-status_6       6      the same at six lanes                           pass        pass
-=============  =====  ==============================================  ==========  ==========
+================  =====  ============================================  =======  =======  =======  =======
+Run               Lanes  Traffic                                       5d84dec  06eda86  84b77ec  debf381
+================  =====  ============================================  =======  =======  =======  =======
+egress_3of6       6      lanes 0, 3, 5, 1.5 records a segment          0.8107   1.0000   1.0000   1.0000
+egress_4of6       6      lanes 0, 1, 4, 5                              0.8178   1.0000   1.0000   1.0000
+egress_3of3       3      lanes 0, 1, 2                                 0.7848   1.0000   1.0000   1.0000
+egress_hold_high  6      lanes 0 to 3 full, 4 and 5 hold a beat        1.0000   0.6667   1.0000   1.0000
+egress_hold_low   6      lanes 2 to 5 full, 0 and 1 hold a beat        1.0000   0.6667   1.0000   1.0000
+egress_trickle    6      lanes 0 to 3 full, 4 and 5 a range in 40      0.8866   0.6894   0.9289   0.8741
+segments_6        6      every lane, random choice of lane             0.6800   0.6800   0.6800   0.7013
+segments_3        3      every lane, random choice of lane             0.8883   0.8883   0.8882   0.8883
+status_7          7      bank 0 fault, errors, order error on lane 6   fail     pass     pass     pass
+status_3          3      bank 1 fault, errors, order error on lane 2   fail     pass     pass     pass
+status_6          6      the same at six lanes                         pass     pass     pass     pass
+================  =====  ============================================  =======  =======  =======  =======
 
-The last column is the RTL after commits 3eb480e (status) and 06eda86
-(egress). The whole target takes about 10 s.
+The status columns from 06eda86 on include commit 3eb480e. The whole target
+takes about 12 s.
 
 2  Egress
 =========
@@ -46,25 +49,47 @@ stopped. ``tready`` needs room in every lane, so lanes 3 and 5 then lost
 their column heads and fell to lane 0's rate, and the bus was empty in 19%
 of cycles.
 
-The packer now gives one future bus slot per cycle, round robin over the
-lanes with a started beat, 3 + ``LANES`` cycles before it arrives, and sends
-the grant when the slot is due at its owner's hop (Specification, section
-3.3). Shares are equal whatever a lane's place on the bus. Two earlier forms
-were dropped: booking each lane's own arrival cycle when a beat starts
-(2.78 records per cycle, too many slots lost) and asking only when a bank is
-nearly full (3.05). Two further changes were needed: a bank that leaves in a
-slot takes its next record in the same cycle, and the older of a closed run
-beat and range beat goes first, except that the range beat goes first where
-the lane's slots come four or more cycles apart. That last rule was set on
-the section 6 traffic and five variants.
+Commit 06eda86 gives one future bus slot per cycle, round robin over the
+lanes that ask, 3 + ``LANES`` cycles before it arrives, and sends the grant
+when the slot is due at its owner's hop (Specification, section 3.3).
+Shares are equal whatever a lane's place on the bus. Two earlier forms were
+dropped: booking each lane's own arrival cycle when a beat starts (2.78
+records per cycle) and asking only when a bank is nearly full (3.05). A bank
+that leaves in a slot takes its next record in the same cycle, and where a
+lane's slots come four or more cycles apart a closed range beat goes first.
+Synthesis gave 107,881 cells and 36,600 flip-flops, 110 and 33 more than
+5d84dec.
 
-A lane alone still takes 1.5 records per cycle, LANES = 4, 5 and 7 give 4.000
-records per cycle, and a 700-cycle ``m_tready`` stall loses no record. The
-testbench's twelve runs give unchanged rate figures. Synthesis gives 107,881
-cells and 36,600 flip-flops, 110 and 33 more than 5d84dec. Open: a slot whose
-owner's beat is still filling passes empty even where another lane has a
-closed beat, so at light load a beat can wait up to n - 1 cycles for its own
-slot.
+The review of that change (Design review, section 3) found that a lane
+asked while any beat was started, so two lanes holding part-filled beats
+took a third of the slots and let them pass empty (egress_hold_high and
+egress_hold_low, 0.6667). Commit 84b77ec asks only while a beat is closed,
+closing, starting or filling from a queue that delivered in this cycle or
+the last, and let a lane below a slot's owner fill a slot that the owner
+left empty. Run 40 routed that RTL with clean setup and routing, but the
+free mark came from the hop register of the lane above and selected the
+256-bit hop input of the lane below across the two lanes' clock taps. Hold
+repair padded those paths, as the delay cells by the unit that they feed
+show.
+
+===========================  ======  ======  ======
+Delay cells feeding          Run 39  Run 40  Run 41
+===========================  ======  ======  ======
+Lane egress units            885     1,976   1,251
+Ingress                      929     1,287   2,042
+Whole block                  7,246   9,068   8,126
+===========================  ======  ======  ======
+
+The block went over the release target of 8,000 delay cells, and
+``make check-targets`` failed on it. Commit debf381 takes the reuse out and
+keeps the request rule, so the insert again selects the hop input from the
+lane's own registers. egress_trickle, four full lanes beside two that give
+a range and two output runs every 40 rows, falls from 0.9289 to 0.8741 and
+stays missed: the four lanes are held to their share, their merges stop,
+their input FIFOs fill and ``tready`` closes for every lane, so at their own
+slots they often lack a closed beat. In run 40's build 1,715 slots of 24,607
+cycles reached the packer empty. A lane that asks only while its queue
+delivers in two cycles running gave 0.9211.
 
 3  Segment rate
 ===============
@@ -84,9 +109,9 @@ port is busy in every cycle and its write stage drains a beat in about ten
 cycles. Under the random order the lanes drift apart, and the lane that is
 ahead closes the ports at its own pace.
 
-The attempts below were behavioural changes on a copy of the RTL, measured
-with a driver of the same traffic (lowest and mean lane, six lanes, seed 1).
-None was kept.
+The attempts below were behavioural changes on a copy of the RTL of
+5d84dec, measured with a driver of the same traffic (lowest and mean lane,
+six lanes, seed 1). None was kept.
 
 ================================================  ===============  ======================================
 Attempt                                           Six lanes        Other effects
@@ -112,7 +137,37 @@ bits in its three captures and status_3 in 8, 14 and 8. rpe_pkg now derives
 every position from ``LANES`` (Interface specification, section 7.3). At six
 lanes the synthesized netlist is byte for byte that of 5d84dec.
 
-5  Release target check
+5  Layouts
+==========
+
+The layouts are compared below with run 37, the release 1.2 layout before
+these mends, by the flow's own extraction.
+
+=============================  =========  =========  =========  =========
+Figure                         Run 37     Run 39     Run 40     Run 41
+=============================  =========  =========  =========  =========
+Synthesized cells              107,771    107,881    \-         108,420
+Routed cells                   129,610    130,819    133,797    132,454
+Hold delay cells               6,901      7,246      9,068      8,126
+Setup WNS, SS, func            +12.3 ps   +6.7 ps    +5.5 ps    +7.2 ps
+Setup WNS, SS, mbist           +12.3 ps   +10.1 ps   +5.5 ps    +7.2 ps
+Hold WNS, FF, every mode       +9.2 ps    +9.1 ps    +8.3 ps    +9.7 ps
+Router violations              0          0          0          0
+Mean clk insertion, SS         443.4 ps   443.4 ps   443.4 ps   443.4 ps
+=============================  =========  =========  =========  =========
+
+Run 41 misses the delay-cell target by 126 cells. The clock tree and its
+report are the same in runs 37, 39, 40 and 41, so the change is in the data
+paths: hold cells on the D pins of the ingress pin registers (``data_q``)
+went from 882 in run 39 to 1,971 in run 41. Those paths run from the ports,
+whose minimum input delay is 0 from the mean clock arrival, into registers
+under the pins, and the repair after global routing pads every path below
+its hold margin. That stage found one violating endpoint in run 41 and
+inserted 4,004 hold buffers to bring all paths to the margin. The figure
+stands in signoff/pending as ``target_delay_cells``, and no fix has been
+tried yet.
+
+6  Release target check
 =======================
 
 scripts/check_targets.py now gives each release target its own key and
@@ -120,4 +175,17 @@ verdict. On the rebuilt layout of run 37 it printed the routed cells
 (129,610) and insertion (443.4 ps) as open and the delay cells (6,901) as
 met, exit 0. On a copy of that DEF with 2,099 more delay cells it printed
 ``FAIL target_delay_cells: hold delay cells 9000 against 8000, not in
-signoff/pending``, exit 1, with the other two still open.
+signoff/pending``, exit 1, with the other two still open. On run 40 it
+failed the same way on a real regression (9,068).
+
+7  Mutants
+==========
+
+Sign-off's mutants check on commit 84b77ec passed with 26 of 30 and 17 of
+20 caught (27 and 19 on 5d84dec). Three survivors are in the new request
+and slot-spacing logic of the lane egress, which changes only rates, not
+records, so the sign-off testbench cannot see them. Planted by hand into a
+copy of the RTL, the inverted ``run_coming`` term and a stuck slot-spacing
+bit fail ``make rate-check`` (egress_3of6 at 0.5152 and 0.8118). The
+inverted reset value of ``sparse`` is seen by no run, since the flag is
+rewritten at the lane's first slot.

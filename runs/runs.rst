@@ -48,6 +48,10 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 35   see rec.  routing    +12.4 ps         +12.4 ps         0           +9.0 ps   0     0          128,150  65 %          r23_clock_tree_1_2.rst
 36   see rec.  tree       \-               \-               \-          \-        \-    \-         \-       \-            r23_clock_tree_1_2.rst
 37   see rec.  routing    +12.3 ps         +12.3 ps         0           +9.2 ps   0     0          129,610  65 %          r23_clock_tree_1_2.rst
+38   see rec.  bench      \-               \-               \-          \-        \-    \-         \-       \-            r24_rates_and_status.rst
+39   06eda86   routing    +6.7 ps          +10.1 ps         0           +9.1 ps   0     0          130,819  65 %          r24_rates_and_status.rst
+40   84b77ec   routing    +5.5 ps          +5.5 ps          0           +8.3 ps   0     0          133,797  65 %          r24_rates_and_status.rst
+41   debf381   routing    +7.2 ps          +7.2 ps          0           +9.7 ps   0     0          132,454  65 %          r24_rates_and_status.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -83,7 +87,9 @@ made by the census scripts on the build of run 31. Runs 33 to 37 are the
 clock tree, gating and hold work of release 1.2 on working copies after
 commit 0d23b90: runs 33 and 36 are trial trees (the tree stage alone, one
 setting changed at a time), and runs 34, 35 and 37 whole layouts
-(r23_clock_tree_1_2.rst). Routed slack in this table is the flow's own
+(r23_clock_tree_1_2.rst). Run 38 is the rate and status testbench on the
+RTL before and after the egress and status mends, and runs 39 to 41 are
+whole layouts of those mends (r24_rates_and_status.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
