@@ -164,12 +164,12 @@ Port registers from the mean arrival         +13.1 ps    -9.5 ps     30 ps      
 
 Release 1.2 shortens the ``clk`` tree, so the point of the tile's tree at
 which the data mover's registers must be clocked moves earlier. The figures
-of its layout so far (run 37, not signed off) are listed below beside those
-of release 1.1. The port budgets of section 3 are unchanged, because they
+of its layouts so far (runs 37 to 41, with the same clock tree, not signed
+off) are listed below beside those of release 1.1. The port budgets of section 3 are unchanged, because they
 count from the mean arrival.
 
 ===========================================  ==========  ==========  ==========  ==========
-Figure (release 1.2, run 37)                 SS          FF          Limit       Change
+Figure (release 1.2, runs 37 to 41)          SS          FF          Limit       Change
 ===========================================  ==========  ==========  ==========  ==========
 ``clk`` insertion delay, mean at registers   443.4 ps    272.6 ps    none        -111.6 ps SS
 ``ring_clk`` insertion delay, mean           400.2 ps    238.7 ps    none        -154.2 ps SS
@@ -381,7 +381,11 @@ from that database and name commit 7e907ce, because no later commit up to
 release 1.0 changed a layout source. The sign-off check ``rebuilt`` compares
 each committed view with the one just built. After a committed change of the
 layout, ``make views-update`` rebuilds and checks the views and copies them
-into views/, where they are committed on their own.
+into views/, where they are committed on their own. The committed views are
+those of release 1.1. The views of release 1.2's layout (run 41) were built,
+but their Liberty models give the setup of three ``s0_tdest`` inputs 4.9 to
+12.1 ps below flat timing, against the check's 2.0 ps, so they were not
+committed.
 
 ``make views`` also checks each view against the routed flow and stops on a
 failure. The SDC of each mode is read back with the netlist and SPEF views
@@ -403,8 +407,12 @@ and ``shift`` are timed from the netlist, the SPEF and the SDC of the mode.
 10  Open items
 ==============
 
-No item is open in the sign-off's list of pending items, and the release
-1.1 run (run 31) ended SIGNOFF PASS with the release bars. Release 1.0
+The release 1.1 run (run 31) ended SIGNOFF PASS with the release bars,
+with no item open. The items open on release 1.2 stand in signoff/pending
+and in the README: the routed cells, delay cells and insertion targets, the
+segment rate under a random choice of lane, the egress rate beside lanes that
+produce rarely (Interface specification, section 6) and the Liberty models
+of its views. Release 1.0
 (run 26) had one open item, the merge rate, which read 0.999 segments per
 lane cycle because its window ended at another point of the ports' pattern
 than it began. The testbench now measures the rate between two closings of

@@ -36,8 +36,9 @@ status_3          3      bank 1 fault, errors, order error on lane 2   fail     
 status_6          6      the same at six lanes                         pass     pass     pass     pass
 ================  =====  ============================================  =======  =======  =======  =======
 
-The status columns from 06eda86 on include commit 3eb480e. The whole target
-takes about 12 s.
+The status columns from 06eda86 on include commit 3eb480e. The RTL of
+release 1.1 (commit cb5b1de) gives the figures of the 5d84dec column in
+every run. The whole target takes about 12 s.
 
 2  Egress
 =========
