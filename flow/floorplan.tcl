@@ -51,10 +51,9 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Size from utilization
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
+# The frozen outline. Later RTL changes move the utilization, which the
+# floorplan check holds near its target, but not the outline.
+lassign $frozen_core core_width core_height
 
 # The outline must also hold the tallest stack, its halo and the south strip,
 # and six lanes of two stacks, four halos and a channel each.

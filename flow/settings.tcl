@@ -38,7 +38,10 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # ----------------------------------------------------------------------------
 
 # Utilization counts cells after the scan swap plus the macros' LEF areas.
+# The core is the outline frozen with the RTL (Specification, section 13),
+# which 62% utilization gave at that RTL.
 set core_utilization    0.62
+set frozen_core         {434.16 174.96}
 set aspect_ratio        2.5
 set core_margin         2.16
 set placement_grid      2.16
