@@ -244,6 +244,79 @@ foreach pin $sram_pins {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 }
+
+# ----------------------------------------------------------------------------
+# Ingress pin registers ahead of the mean
+# ----------------------------------------------------------------------------
+
+# The ingress ports have a minimum input delay of 0 from the mean clock
+# arrival, so a pin register clocked after the mean needs hold padding on its
+# port path. With port_clock_lead set, the pin registers of each leaf move to
+# a copy of the leaf buffer fed that many levels higher.
+proc pin_registers {port_pattern} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $port_pattern [$bterm getName]]} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {[llength [[$inst getMaster] getMTerms]] <= 4 && [$inst findITerm Y] ne "NULL"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+if {$port_clock_lead > 0} {
+  set by_leaf [dict create]
+  foreach pattern {s0_t* s1_t*} {
+    foreach inst [pin_registers $pattern] {
+      set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$leaf eq "NULL" || [string match clock_* [[$leaf getInst] getName]]} {
+        continue
+      }
+      dict lappend by_leaf [[$leaf getInst] getName] $inst
+    }
+  }
+  set moved 0
+  dict for {leaf_name registers} $by_leaf {
+    set leaf       [$block findInst $leaf_name]
+    set source_net [[$leaf findITerm A] getNet]
+    for {set level 1} {$level < $port_clock_lead} {incr level} {
+      set parent [[$source_net getFirstOutput] getInst]
+      if {[string match clock_* [$parent getName]]} {
+        break
+      }
+      set source_net [[$parent findITerm A] getNet]
+    }
+    set name   clock_pin_[incr pin_leaves]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach inst $registers {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr moved
+    }
+  }
+  puts "pin registers moved ahead: $moved on [dict size $by_leaf] leaves"
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -115,6 +115,7 @@ set gate_copy_cell      ICGx1_ASAP7_75t_R
 set gate_copy_sinks     32
 set gate_copy_span      24.0
 set sram_clock_lead     1
+set port_clock_lead     0
 set port_spread_limit   30
 set clock_slew_limit    60
 set cts_setup_margin    0
