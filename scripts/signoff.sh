@@ -64,7 +64,7 @@ step reset       reset_unknown     make reset-check
 step rate        ""                make rate-check
 step slvt        ""                python3 scripts/slvt_share.py build/pnr/6_final.v
 step targets     ""                make check-targets
-step clock_slew  ""                make clock-slew
+step clock_slew  clock_slew        make clock-slew
 
 # ----------------------------------------------------------------------------
 # Sign-off
