@@ -164,17 +164,17 @@ Port registers from the mean arrival         +13.1 ps    -9.5 ps     30 ps      
 
 Release 1.2 shortens the ``clk`` tree, so the point of the tile's tree at
 which the data mover's registers must be clocked moves earlier. The figures
-of its layouts so far (runs 37 to 41, with the same clock tree, not signed
-off) are listed below beside those of release 1.1. The port budgets of section 3 are unchanged, because they
+of its layout so far (run 45, not signed off) are listed below beside those
+of release 1.1. The port budgets of section 3 are unchanged, because they
 count from the mean arrival.
 
 ===========================================  ==========  ==========  ==========  ==========
-Figure (release 1.2, runs 37 to 41)          SS          FF          Limit       Change
+Figure (release 1.2, run 45)                 SS          FF          Limit       Change
 ===========================================  ==========  ==========  ==========  ==========
-``clk`` insertion delay, mean at registers   443.4 ps    272.6 ps    none        -111.6 ps SS
-``ring_clk`` insertion delay, mean           400.2 ps    238.7 ps    none        -154.2 ps SS
-Port registers from the mean arrival         +18.8 ps    +11.5 ps    30 ps
-SRAM clock pins from the mean arrival        -5.0 ps     -3.7 ps     none        lead
+``clk`` insertion delay, mean at registers   463.8 ps    283.8 ps    none        -91.2 ps SS
+``ring_clk`` insertion delay, mean           428.3 ps    254.8 ps    none        -126.1 ps SS
+Port registers from the mean arrival         -21.1 ps    -13.8 ps    30 ps
+SRAM clock pins from the mean arrival        -16.4 ps    -9.8 ps     none        lead
 ===========================================  ==========  ==========  ==========  ==========
 
 The sign-off of run 19 measured a clock skew of 51.9 ps over the whole
@@ -382,10 +382,11 @@ release 1.0 changed a layout source. The sign-off check ``rebuilt`` compares
 each committed view with the one just built. After a committed change of the
 layout, ``make views-update`` rebuilds and checks the views and copies them
 into views/, where they are committed on their own. The committed views are
-those of release 1.1. The views of release 1.2's layout (run 41) were built,
-but their Liberty models give the setup of three ``s0_tdest`` inputs 4.9 to
-12.1 ps below flat timing, against the check's 2.0 ps, so they were not
-committed.
+those of release 1.1. The views of release 1.2's layout of run 41 were
+built, but their Liberty models give the setup of three ``s0_tdest`` inputs
+4.9 to 12.1 ps below flat timing, against the check's 2.0 ps, so they were
+not committed. The views of run 45, the layout of the main branch, have not
+been built.
 
 ``make views`` also checks each view against the routed flow and stops on a
 failure. The SDC of each mode is read back with the netlist and SPEF views

@@ -142,7 +142,9 @@ lanes the synthesized netlist is byte for byte that of 5d84dec.
 ==========
 
 The layouts are compared below with run 37, the release 1.2 layout before
-these mends, by the flow's own extraction.
+these mends, by the flow's own extraction. The clock check was not run on
+runs 39 and 40, whose databases are gone, so their clock figures are not
+known. Run 41's tree has 34,698 sinks against run 37's 34,653.
 
 =============================  =========  =========  =========  =========
 Figure                         Run 37     Run 39     Run 40     Run 41
@@ -154,21 +156,122 @@ Setup WNS, SS, func            +12.3 ps   +6.7 ps    +5.5 ps    +7.2 ps
 Setup WNS, SS, mbist           +12.3 ps   +10.1 ps   +5.5 ps    +7.2 ps
 Hold WNS, FF, every mode       +9.2 ps    +9.1 ps    +8.3 ps    +9.7 ps
 Router violations              0          0          0          0
-Mean clk insertion, SS         443.4 ps   443.4 ps   443.4 ps   443.4 ps
+Mean clk insertion, SS         443.4 ps   \-         \-         432.8 ps
+Port registers from the mean   +18.8 ps   \-         \-         +23.9 ps
 =============================  =========  =========  =========  =========
 
-Run 41 misses the delay-cell target by 126 cells. The clock tree and its
-report are the same in runs 37, 39, 40 and 41, so the change is in the data
-paths: hold cells on the D pins of the ingress pin registers (``data_q``)
-went from 882 in run 39 to 1,971 in run 41. Those paths run from the ports,
+Run 41 misses the delay-cell target by 126 cells. Most of the rise is at
+the ingress: hold cells on the D pins of the ingress pin registers
+(``data_q``) went from 882 in run 39 to 1,971 in run 41. Those paths run from the ports,
 whose minimum input delay is 0 from the mean clock arrival, into registers
 under the pins, and the repair after global routing pads every path below
 its hold margin. That stage found one violating endpoint in run 41 and
-inserted 4,004 hold buffers to bring all paths to the margin. The figure
-stands in signoff/pending as ``target_delay_cells``, and no fix has been
-tried yet.
+inserted 4,004 hold buffers to bring all paths to the margin. Run 45,
+with the frozen outline, meets the target again (section 7).
 
-6  Release target check
+Two trials on run 41's placement moved the ingress pin registers onto a copy
+of their leaf buffer fed one or two levels higher (``set port_clock_lead 1``
+or ``2`` in a ``LAYOUT_SETTINGS`` file; the setting is 0 in the flow). With
+one level, the routed layout (run 43) had 7,644 delay cells, 131,809 cells
+and a mean insertion of 437.0 ps, with setup +5.7 ps and hold +9.2 ps by
+the flow's extraction, but the port registers spread to +27.7 ps from the
+mean at SS (limit 30 ps) and the skew to 56.5 ps. With two levels, global
+routing gave 7,095 delay cells, but the pin registers sat 53.2 ps before
+the mean at SS, over the limit. Neither was taken into the flow.
+
+6  Sign-off of run 41
+=====================
+
+Run 42 is the whole ``signoff`` run, with ``--record`` and ``-j 4``, on
+run 41's build in the working folder, after ``make views`` had built the
+LEF, Liberty and SPEF views and stopped at its Liberty port check. It is not
+a ``make signoff`` from a clean checkout.
+
+It took about 122 minutes and ended ``SIGNOFF FAIL``: 26 checks passed, and
+frozen, antenna, levels and record (written, not compared) were not
+applicable. The checks that did not pass are listed below.
+
+===========  ===========================================================================
+Check        Finding
+===========  ===========================================================================
+slack        setup -7.1 ps at SS in ``func`` and ``mbist`` on one endpoint; hold +9.5 ps
+goals        ``die_area_um2`` 78,998 against 78,611; ``logic_and_clock_power_mw`` 43.434
+             against 42.23
+faults       ``clock_tree_upsized``: the power check fails without the fault, since the
+             goal itself is missed
+rebuilt      open: the committed views are release 1.1's (listed)
+===========  ===========================================================================
+
+Among the passing checks, ``power_mw`` was 244.1 mW, clock, sequential and
+combinational power 16.03, 15.69 and 11.71 mW (run 37: 14.13, 15.64 and
+11.15 mW), gate-level simulation 24 of 24, mutants 26 of 30 and 17 of 20,
+and ``drc``, ``lvs``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``
+and ``electrical`` passed. The figures that ``--record`` wrote are kept with
+the run's logs and not committed, because the run failed; runs/signoff.csv
+still holds run 26's.
+
+Setup at SS failed by 7.1 ps on one endpoint in ``func`` and ``mbist``,
+the path from ``s1_tdest[3]`` to ``u_ingress.credits[3]``. Its capture
+register is clocked about 70 ps before the mean arrival that the port's
+input delay counts from, and the path carries three hold cells (96 ps)
+that hold repair put on it for the port's minimum input delay of 0. The
+flow's own timing gave that path more than +7 ps. Raising the ECO stage's
+setup margin from 5 to 15 ps (run 44, ``set eco_setup_margin 15`` on run
+41's routed database) resized 21 cells and gave +16.0 ps by the flow's
+extraction, but sign-off's ``slack`` check on it gave the same -7.1 ps on
+the same path, so the change was not kept. The miss stands in
+signoff/pending.
+
+The Liberty models that ``make views`` built from run 41 miss flat timing
+at three ``s0_tdest`` inputs by 4.9 to 12.1 ps, and the worst of them,
+``s0_tdest[4]``, also ends at a credit counter clocked about 66 ps before
+the mean. The committed views are still those of release 1.1, so
+``rebuilt`` is open.
+
+7  Frozen outline
+=================
+
+The floorplan had sized the core from 62% utilization at every run, so the
+539 more synthesized cells of commit debf381 widened the die of run 41 by
+one placement step, to 440.64 um. The floorplan now takes the outline
+frozen with the RTL (commit 69b8bd6). Run 45 is the layout of commit
+39e6706 with it, and is the layout of the main branch.
+
+=============================  =========  =========
+Figure                         Run 41     Run 45
+=============================  =========  =========
+Die                            440.64 um  438.48 um
+Utilization at placement       61.8%      61.9%
+Routed cells                   132,454    130,183
+Hold delay cells               8,126      6,757
+Setup WNS, SS, func and mbist  +7.2 ps    +7.7 ps
+Hold WNS, FF, every mode       +9.7 ps    +9.3 ps
+Mean clk insertion, SS         432.8 ps   463.8 ps
+Port registers from the mean   +23.9 ps   -21.1 ps
+SLVT share                     3.9%       4.5%
+=============================  =========  =========
+
+The figures are the flow's own. The mean insertion moved by 31 ps with no
+change of the clock scripts, because the tree builder clusters the
+registers of a new placement afresh; the delay-cell target is met again.
+
+Run 46 ran sign-off's bench, size, placement, power, slack, electrical,
+clocks and goals checks on run 45, with ``--only`` and ``-j 4``. Bench,
+size, placement, power, slack (54 of 54) and electrical (19 of 19) passed.
+Setup was +13.7 ps at SS in ``func`` and ``mbist``, and hold +8.9 ps at FF
+in every mode, 0.1 ps below release 1.2's target. Summed from the power
+check's instance table as the goal sums them, the clock, sequential and
+combinational power was 14.61, 15.72 and 11.12 mW, 41.44 mW against the
+goal of 42.23 mW, and ``power_mw`` 242.4 mW. S46CLK
+
+The project's clock slew check on run 45 failed: 72.6 ps at TT at the clock
+pin of a gate copy in lane 2's input FIFO after the tree stage, against 60
+ps. The shift check through the scan chains of run 45 was stopped by the
+session's own time limit of 20 minutes on a loaded machine, so it was not
+judged. The equivalence check of run 45's routed netlist passed, and so did
+the floorplan, routed timing and SRAM stripe checks.
+
+8  Release target check
 =======================
 
 scripts/check_targets.py now gives each release target its own key and
@@ -179,7 +282,7 @@ met, exit 0. On a copy of that DEF with 2,099 more delay cells it printed
 signoff/pending``, exit 1, with the other two still open. On run 40 it
 failed the same way on a real regression (9,068).
 
-7  Mutants
+9  Mutants
 ==========
 
 Sign-off's mutants check on commit 84b77ec passed with 26 of 30 and 17 of

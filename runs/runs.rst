@@ -52,6 +52,11 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 39   06eda86   routing    +6.7 ps          +10.1 ps         0           +9.1 ps   0     0          130,819  65 %          r24_rates_and_status.rst
 40   84b77ec   routing    +5.5 ps          +5.5 ps          0           +8.3 ps   0     0          133,797  65 %          r24_rates_and_status.rst
 41   debf381   routing    +7.2 ps          +7.2 ps          0           +9.7 ps   0     0          132,454  65 %          r24_rates_and_status.rst
+42   debf381   sign-off   -7.1 ps          -7.1 ps          -7.1 ps     +9.5 ps   0     0          132,454  65 %          r24_rates_and_status.rst
+43   see rec.  routing    +5.7 ps          +5.7 ps          0           +9.2 ps   0     0          131,809  65 %          r24_rates_and_status.rst
+44   see rec.  routing    +16.0 ps         +16.0 ps         0           +9.7 ps   0     0          132,454  65 %          r24_rates_and_status.rst
+45   39e6706   routing    +7.7 ps          +7.7 ps          0           +9.3 ps   0     0          130,183  65 %          r24_rates_and_status.rst
+46   39e6706   sign-off   +13.7 ps         +13.7 ps         0           +8.9 ps   \-    \-         130,183  65 %          r24_rates_and_status.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -89,7 +94,12 @@ commit 0d23b90: runs 33 and 36 are trial trees (the tree stage alone, one
 setting changed at a time), and runs 34, 35 and 37 whole layouts
 (r23_clock_tree_1_2.rst). Run 38 is the rate and status testbench on the
 RTL before and after the egress and status mends, and runs 39 to 41 are
-whole layouts of those mends (r24_rates_and_status.rst). Routed slack in this table is the flow's own
+whole layouts of those mends. Run 42 is the whole sign-off run on run 41's
+build, run 43 a layout with the ingress pin registers clocked one level
+higher and run 44 run 41 with a larger setup margin in the ECO stage, both
+trials on run 41's placement. Run 45 is the layout of commit 39e6706,
+whose floorplan takes the frozen outline, and run 46 sign-off's timing,
+power and goal checks on it (r24_rates_and_status.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
