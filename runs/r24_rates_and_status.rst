@@ -255,14 +255,15 @@ The figures are the flow's own. The mean insertion moved by 31 ps with no
 change of the clock scripts, because the tree builder clusters the
 registers of a new placement afresh; the delay-cell target is met again.
 
-Run 46 ran sign-off's bench, size, placement, power, slack, electrical,
+Run 46 started sign-off's bench, size, placement, power, slack, electrical,
 clocks and goals checks on run 45, with ``--only`` and ``-j 4``. Bench,
 size, placement, power, slack (54 of 54) and electrical (19 of 19) passed.
 Setup was +13.7 ps at SS in ``func`` and ``mbist``, and hold +8.9 ps at FF
 in every mode, 0.1 ps below release 1.2's target. Summed from the power
 check's instance table as the goal sums them, the clock, sequential and
 combinational power was 14.61, 15.72 and 11.12 mW, 41.44 mW against the
-goal of 42.23 mW, and ``power_mw`` 242.4 mW. S46CLK
+goal of 42.23 mW, and ``power_mw`` 242.4 mW. The clocks check had run 56 minutes without a verdict when the run
+was stopped, so clocks and goals were not judged on run 45.
 
 The project's clock slew check on run 45 failed: 72.6 ps at TT at the clock
 pin of a gate copy in lane 2's input FIFO after the tree stage, against 60

@@ -98,8 +98,9 @@ whole layouts of those mends. Run 42 is the whole sign-off run on run 41's
 build, run 43 a layout with the ingress pin registers clocked one level
 higher and run 44 run 41 with a larger setup margin in the ECO stage, both
 trials on run 41's placement. Run 45 is the layout of commit 39e6706,
-whose floorplan takes the frozen outline, and run 46 sign-off's timing,
-power and goal checks on it (r24_rates_and_status.rst). Routed slack in this table is the flow's own
+whose floorplan takes the frozen outline, and run 46 sign-off's timing
+and power checks on it, stopped before its clocks and goals checks ended
+(r24_rates_and_status.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
