@@ -13,6 +13,9 @@ proc tool_clock_tree_options {} {
   if {$::clock_leaf_slew > 0} {
     lappend options -max_slew $::clock_leaf_slew
   }
+  if {[info exists ::clock_buffer_distance] && $::clock_buffer_distance > 0} {
+    lappend options -distance_between_buffers $::clock_buffer_distance
+  }
   return $options
 }
 
