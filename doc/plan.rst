@@ -660,9 +660,15 @@ the registers. Its leaves aim at a clock slew of 55 ps at the registers at
 SS, where release 1.1 aimed at 33 to 38 ps, against the limit of 60 ps at
 TT, so each leaf drives more registers and the tree has fewer cells.
 
+The leaf slew aim does not reach the upper nets of a tap's tree, which
+spanned up to 120 um and gave 72 ps of slew at the gates hung on them, so no
+wire between two cells of a tree is longer than 50 um.
+
 The taps end at different latencies, since each tree is balanced on its
-own. Buffers chained after the earlier taps bring each one to the latest,
-judged at SS and FF at once.
+own. Buffers chained ahead of the earlier taps' cells bring each one to the
+latest, judged at SS and FF at once. The tap cell still drives the tree that
+was sized for it, because a small buffer driving a tree's upper net left up
+to 87 ps of slew there.
 
 8.3  SRAM clock pins
 --------------------
@@ -819,8 +825,8 @@ flip-flops are ordered by clock domain, ``ring_clk`` first, and then by
 height. The ring's flip-flops (1,914) fill most of chain 0, which is topped
 up with the lowest ``clk`` flip-flops, so no chain crosses between the
 domains more than once. The crossing passes through a DLLx1 lockup latch on
-``ring_clk`` (``scan_lockup_0``), placed between the last ring flip-flop and
-the first ``clk`` flip-flop of chain 0, and it adds no shift cycle. A buffer
+``ring_clk`` (``scan_lockup_0``), placed beside the last ring flip-flop of
+chain 0 on that flip-flop's clock leaf, and it adds no shift cycle. A buffer
 drives the first flip-flop of each chain from ``scan_in[k]``, and another
 drives ``scan_out[k]`` from the last one. SDFHx1 has only the inverting
 output QN, so every flip-flop inverts the bit it passes on, while the latch

@@ -240,17 +240,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       continue
     }
 
-    # Lockup latch between the domains, on the leaf of the flip-flop that
-    # launches into it
+    # Lockup latch between the domains, beside the flip-flop that launches
+    # into it and on that flip-flop's leaf. Placed midway to the next domain,
+    # it hung 70 um of clock wire on the leaf and 62 ps of slew.
     if {$previous_inst ne ""} {
       set lockup [$block findInst scan_lockup_$chain]
       if {$lockup eq "NULL"} {
         error "chain $chain crosses domains without a lockup latch"
       }
       lassign [inst_location $previous_inst] previous_x previous_y
-      lassign [inst_location [lindex $order 0]] next_x next_y
-      $lockup setLocation [expr {round(($previous_x + $next_x) / 2 * $dbu)}] \
-                          [expr {round(($previous_y + $next_y) / 2 * $dbu)}]
+      $lockup setLocation [expr {round($previous_x * $dbu)}] [expr {round($previous_y * $dbu)}]
       connect_pin [$lockup findITerm CLK] [[$previous_inst findITerm CLK] getNet]
       connect_pin [$lockup findITerm D] $previous_net
       set previous_net [[$lockup findITerm Q] getNet]

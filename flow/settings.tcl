@@ -108,6 +108,9 @@ set clock_tree_cells    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_max_skew      20
 set clock_leaf_slew     55
+# The leaf slew aim does not reach the upper nets of a tap's tree, which
+# spanned up to 120 um and gave 72 ps at the clock gates hung on them.
+set clock_buffer_distance 50
 # Clock gates are copied once for each tap column that their registers
 # reach (column), also split into clusters (cluster), or not at all (none).
 set gate_copy_by        column
