@@ -40,43 +40,44 @@ step() {
 # Rebuild
 # ----------------------------------------------------------------------------
 
-step synth       ""                make synth
-step flow        ""                make flow
-step views       ""                make views
+step synth       ""                  make synth
+step flow        ""                  make flow
+step views       ""                  make lef spef netlist sdc views-gds
+step liberty     views_liberty_ports make liberty
 
 # The committed views must equal the ones just built, headers included.
-step views_check ""                make views-check
+step views_check views_committed     make views-check
 
 # The IR feed points follow the M7 straps of this layout.
-step ir_sources  ""                python3 scripts/ir_sources.py build/pnr/6_final.def signoff/rpe.sources.toml
+step ir_sources  ""                  python3 scripts/ir_sources.py build/pnr/6_final.def signoff/rpe.sources.toml
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
-step clock       clock_port_spread make clock-check
-step floorplan   ""                make check-floorplan
-step timing      ""                make check-timing
-step stripes     ""                make check-sram-stripes
-step scan        scan_shift        make scan-check
-step scan_cut    ""                make scan-check-cut
-step reset       reset_unknown     make reset-check
-step rate        ""                make rate-check
-step slvt        ""                python3 scripts/slvt_share.py build/pnr/6_final.v
-step targets     ""                make check-targets
-step clock_slew  clock_slew        make clock-slew
+step clock       clock_port_spread   make clock-check
+step floorplan   ""                  make check-floorplan
+step timing      ""                  make check-timing
+step stripes     ""                  make check-sram-stripes
+step scan        scan_shift          make scan-check
+step scan_cut    ""                  make scan-check-cut
+step reset       reset_unknown       make reset-check
+step rate        ""                  make rate-check
+step slvt        ""                  python3 scripts/slvt_share.py build/pnr/6_final.v
+step targets     ""                  make check-targets
+step clock_slew  clock_slew          make clock-slew
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # SIGNOFF OPEN exits 0, with every failed item listed in signoff/pending.
-step signoff     ""                signoff run signoff/rpe.toml --out "$out" ${SIGNOFF_ARGS:-}
+step signoff     ""                  signoff run signoff/rpe.toml --out "$out" ${SIGNOFF_ARGS:-}
 tail -n 1 "$logs/signoff.log"
 
 # The power goal again by the project's own estimate, from the activity of
 # the run above (the fault of the goal is caught by this check)
-step power_goal  power_goal        make check-power-goal POWER_GOAL_ACTIVITY="$out/activity/activity.tcl"
+step power_goal  power_goal          make check-power-goal POWER_GOAL_ACTIVITY="$out/activity/activity.tcl"
 
 echo
 printf '%s\n' "${summary[@]}"
