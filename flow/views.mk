@@ -72,7 +72,7 @@ $(VIEWS_WORK)/readback.stamp: $(READBACK_INPUTS) FORCE
 # The commit named in the views is the last one that changed a file that
 # the layout stages read (the inputs of their stamps), so that commits of
 # documents, tests, checks or simulation rules leave the views unchanged.
-LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk \
+LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/tools.mk tools/layout_hooks.tcl \
                   ':!flow/views.mk' ':!flow/views.tcl' ':!flow/picture.tcl'
 
 # A shallow clone would name its oldest commit, so it is refused.
