@@ -8,7 +8,10 @@ scan_including_goal := $(.DEFAULT_GOAL)
 NETLIST_FINAL ?= build/pnr/6_final.v
 SCAN_DIR      ?= build/scan/sim
 SCAN_TOOL     ?= poppy
-SCAN_THREADS  ?= 4
+# One thread: with four, poppy sometimes keeps all four busy for the whole
+# run and the shift check of release 1.2 reached the time-out, while one
+# thread passes in under four minutes wherever it is run.
+SCAN_THREADS  ?= 1
 SCAN_TIMEOUT  ?= 1800
 SCAN_ARGS     ?=
 
