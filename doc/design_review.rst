@@ -180,7 +180,7 @@ each are listed below.
      - The tree script stops when a macro clock pin hangs on a gate, and an ICGx1 driving a 25 fF macro pin gives about 200 ps of slew at TT against 60 ps.
      - high
      - As PR-1. Every new gate and every copy of a gate gets a tree below it from the tree builder.
-     - ``make clock-slew`` at TT after the tree (run 37: 53.7 ps); sign-off clocks check, not yet run on release 1.2
+     - ``make clock-slew`` at TT after the tree (run 47: 43.2 ps); sign-off clocks check (run 48: pass, 24 of 24)
    * - PR-3
      - A gate enable held at 1 by a mode's case analysis was said to leave its registers untimed in the flow's timer.
      - high
@@ -190,12 +190,12 @@ each are listed below.
      - The SRAM Liberty charges 1.345 pJ on every clock edge, so a total-power goal would be met by clock-pin energy that a deselected macro does not draw.
      - high
      - The goal is on the clock, sequential and combinational groups at 90% of release 1.1, and the census splits the macro power.
-     - Census (run 32); goal ``logic_and_clock_power_mw`` with the fault ``clock_tree_upsized``
+     - Census (run 32); goal ``logic_and_clock_power_mw`` with the fault ``clock_tree_upsized`` (run 48: goal missed at 42.66 mW, fault not judged, both listed)
    * - PR-5
      - A positive minimum input delay for the ingress ports fails the locked limits, and a reference on the ingress leaf hands hold margin to the data mover.
      - high
      - The ports keep a minimum input delay of 0 from the mean arrival. Ingress hold is fixed inside the block by the shorter tree and by hold repair that keeps 10 ps of setup.
-     - Ingress hold at FF (run 37: +12.4 ps); sign-off ``sdc`` check, not yet run on release 1.2
+     - Ingress hold at FF (run 37: +12.4 ps); sign-off ``sdc`` check (run 48: pass, 30 of 30)
    * - R12-1
      - With each gate copied for every cluster of its registers, the equivalence check of the routed netlist finds the copies' latches without a partner and gives no answer.
      - high

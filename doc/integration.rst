@@ -164,17 +164,17 @@ Port registers from the mean arrival         +13.1 ps    -9.5 ps     30 ps      
 
 Release 1.2 shortens the ``clk`` tree, so the point of the tile's tree at
 which the data mover's registers must be clocked moves earlier. The figures
-of its layout so far (run 45, not signed off) are listed below beside those
-of release 1.1. The port budgets of section 3 are unchanged, because they
+of its layout (run 47, rebuilt byte for byte by run 48) are listed below
+beside those of release 1.1. The port budgets of section 3 are unchanged, because they
 count from the mean arrival.
 
 ===========================================  ==========  ==========  ==========  ==========
-Figure (release 1.2, run 45)                 SS          FF          Limit       Change
+Figure (release 1.2, run 47)                 SS          FF          Limit       Change
 ===========================================  ==========  ==========  ==========  ==========
-``clk`` insertion delay, mean at registers   463.8 ps    283.8 ps    none        -91.2 ps SS
-``ring_clk`` insertion delay, mean           428.3 ps    254.8 ps    none        -126.1 ps SS
-Port registers from the mean arrival         -21.1 ps    -13.8 ps    30 ps
-SRAM clock pins from the mean arrival        -16.4 ps    -9.8 ps     none        lead
+``clk`` insertion delay, mean at registers   486.1 ps    300.4 ps    none        -68.9 ps SS
+``ring_clk`` insertion delay, mean           444.5 ps    266.6 ps    none        -109.9 ps SS
+Port registers from the mean arrival         -11.1 ps    -7.7 ps     30 ps
+SRAM clock pins from the mean arrival        -9.1 ps     -5.6 ps     none        lead
 ===========================================  ==========  ==========  ==========  ==========
 
 The sign-off of run 19 measured a clock skew of 51.9 ps over the whole
@@ -325,14 +325,15 @@ The drop is an estimate, for the reason given in section 8.
 ========
 
 The power was computed at TT from the activity of the testbench's workload
-run, as given below.
+run, as given below for release 1.1 and for the layout of the main branch.
 
-=================================  ==========  =============
-Figure                             Value       Run
-=================================  ==========  =============
-Power on the workload, TT          247.8 mW    19, sign-off
-SRAM macros within it              200.9 mW    19, sign-off
-=================================  ==========  =============
+=================================  ===========  ===========  =============
+Figure                             Release 1.1  Main branch  Run
+=================================  ===========  ===========  =============
+Power on the workload, TT          247.8 mW     243.7 mW     19, 48
+SRAM macros within it              200.9 mW     201.0 mW     19, 48
+Clock, sequential, combinational   46.9 mW      42.7 mW      32, 48
+=================================  ===========  ===========  =============
 
 The figure is an estimate, because the SRAMs have typical views only. The
 SRAM figure is the sum of two parts. The SRAM Liberty gives 128.7 mW, of
@@ -360,7 +361,7 @@ File                        Size      Kept         Content
                                                    lockup latch, without fill and tap cells
 ``rpe_top.lef``             141 kB    views/       Abstract, pins as placed, every layer that the
                                                    block uses blocked whole
-``rpe_top_MODE.sdc``        429 kB    views/       Constraints of one mode, read on the routed
+``rpe_top_MODE.sdc``        437 kB    views/       Constraints of one mode, read on the routed
                                                    block and written back with the port references
                                                    resolved, in ps
 ``rpe_top_CORNER.lib``      2.4 MB    views/       Timing model of one corner in ``func`` mode
@@ -382,11 +383,9 @@ release 1.0 changed a layout source. The sign-off check ``rebuilt`` compares
 each committed view with the one just built. After a committed change of the
 layout, ``make views-update`` rebuilds and checks the views and copies them
 into views/, where they are committed on their own. The committed views are
-those of release 1.1. The views of release 1.2's layout of run 41 were
-built, but their Liberty models give the setup of three ``s0_tdest`` inputs
-4.9 to 12.1 ps below flat timing, against the check's 2.0 ps, so they were
-not committed. The views of run 45, the layout of the main branch, have not
-been built.
+those of release 1.2's layout, layout commit 05a2de5 (run 47). Their Liberty
+models are within 1.5 ps of flat timing in ``func`` at SS, 1.3 ps at TT and
+1.9 ps at FF. Release 1.1's views are kept at its commit, cb5b1de.
 
 ``make views`` also checks each view against the routed flow and stops on a
 failure. The SDC of each mode is read back with the netlist and SPEF views

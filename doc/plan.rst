@@ -705,7 +705,7 @@ Figure                                      Target      Measured by
 ==========================================  ==========  ===========================
 Port registers from the mean arrival        30 ps       clock check, every corner
 Mean ``clk`` insertion at the registers     420 ps      clock check, SS
-Clock slew at register pins                 60 ps       sign-off, TT
+Clock slew at clock pins                    60 ps       slew check, TT
 ==========================================  ==========  ===========================
 
 9  Timing budgets
