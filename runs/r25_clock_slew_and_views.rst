@@ -168,3 +168,33 @@ Check                           Result                                          
 
 Run 48 itself ran with four threads, so its ``scan`` and ``scan_cut``
 steps stand as failed. No whole ``make signoff`` has run since the change.
+
+5  Trial with tree wires of 80 um
+=================================
+
+Run 50 is a trial layout of run 47's sources with ``clock_buffer_distance``
+at 80 um, on a working copy, to see how much of the clock power the bound
+on tree wires costs. It was not taken into the main branch, because no
+whole sign-off could follow it in the same session. Its figures against run
+47 are listed below. The power is the project's own estimate with run 48's
+activity, which gave 0.15 mW more than sign-off's figure on run 47's layout.
+
+=============================================  ===============  ===============
+Figure                                         Run 47 (50 um)   Run 50 (80 um)
+=============================================  ===============  ===============
+Clock slew after the tree, TT                  35.2, 43.2 ps    35.1, 51.2 ps
+Clock, sequential, combinational, estimate     42.81 mW         41.97 mW
+Setup WNS at SS, func and mbist                +14.4, +21.5 ps  +17.3, +18.0 ps
+Hold WNS at FF                                 +9.2 ps          +9.6 ps
+Routed cells                                   129,895          130,996
+Hold delay cells                               6,236            7,589
+Mean ``clk`` insertion at SS                   486.1 ps         459.5 ps
+Port registers from the mean, SS               -11.1 ps         +18.2 ps
+SLVT share                                     4.7%             6.8%
+=============================================  ===============  ===============
+
+At 80 um the slew stays within the limit and the power estimate within the
+goal, at the cost of 1,353 more delay cells, 7 ps more port spread and a
+larger SLVT share. The worst slew is then at a gate copy in lane 2's
+selection queue. This is the first change to try for the power goal, with a
+whole sign-off after it.

@@ -60,6 +60,7 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 47   05a2de5   routing    +14.4 ps         +21.5 ps         0           +9.2 ps   0     0          129,895  65 %          r25_clock_slew_and_views.rst
 48   b4141be   sign-off   +23.5 ps         +29.0 ps         0           +8.9 ps   0     0          129,895  65 %          r25_clock_slew_and_views.rst
 49   686e1ae   scan       \-               \-               \-          \-        \-    \-         \-       \-            r25_clock_slew_and_views.rst
+50   see rec.  routing    +17.3 ps         +18.0 ps         0           +9.6 ps   0     0          130,996  65 %          r25_clock_slew_and_views.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -107,7 +108,8 @@ and power checks on it, stopped before its clocks and goals checks ended
 the clock slew mended, and run 48 the whole rebuild by ``make signoff``
 from a clean checkout of b4141be, whose routed DEF is byte for byte that of
 run 47. Run 49 is the shift check and the cut-chain check on one simulator
-thread, on the netlist of run 47 (r25_clock_slew_and_views.rst). Routed slack in this table is the flow's own
+thread, on the netlist of run 47, and run 50 a trial of run 47 with tree
+wires of 80 um at most (r25_clock_slew_and_views.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
