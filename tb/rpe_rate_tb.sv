@@ -56,6 +56,14 @@ module rpe_rate_tb;
   // filter 0
   localparam logic [11:0] BRANCH_TOGGLE = {3'd2, 3'd0, 3'd0, 3'd2};
 
+  // Entries 15, 13, 12 and 14 in turn give filter 0, 1, 0 and 1
+  localparam logic [11:0] FILTER_TOGGLE = {3'd2, 3'd3, 3'd1, 3'd0};
+
+  // Branch 0 to 3 on entries 12 to 15 with filter 0, and on entries 8 to
+  // 11 with filter 1
+  localparam logic [11:0] BRANCH_STEP   = {3'd6, 3'd4, 3'd2, 3'd0};
+  localparam logic [11:0] BRANCH_RANGE  = {3'd7, 3'd5, 3'd3, 3'd1};
+
   // ----------------------------------------------------------------------------
   // Ports of the block
   // ----------------------------------------------------------------------------
@@ -302,40 +310,52 @@ module rpe_rate_tb;
     end
   endfunction
 
-  // Column 3 passes for the first rows of every period and fails for the
-  // rest. With a quiet table this gives a selection range and two output
-  // runs a period, or one range and two runs in the whole batch where the
-  // period is the batch.
-  function automatic void make_quiet_column(input int lane, input int rows, input int period,
-                                            input int passing);
+  // Column 2 or 3 passes for the first rows of every period and fails for
+  // the rest. With a quiet table this gives a selection range and two
+  // output runs a period, or one range and two runs in the whole batch
+  // where the period is the batch.
+  function automatic void make_quiet_column(input int lane, input int column, input int rows,
+                                            input int period, input int passing);
     int left;
-    run_value[lane][3].delete();
-    run_length[lane][3].delete();
+    run_value[lane][column].delete();
+    run_length[lane][column].delete();
     left = rows;
     while (left > 0) begin
       int length;
       length = passing < left ? passing : left;
-      run_value[lane][3].push_back(passing_value(lane, 3));
-      run_length[lane][3].push_back(length);
+      run_value[lane][column].push_back(passing_value(lane, column));
+      run_length[lane][column].push_back(length);
       left -= length;
       if (left == 0) break;
       length = period - passing < left ? period - passing : left;
-      run_value[lane][3].push_back(failing_value(lane, 3));
-      run_length[lane][3].push_back(length);
+      run_value[lane][column].push_back(failing_value(lane, column));
+      run_length[lane][column].push_back(length);
       left -= length;
     end
   endfunction
 
-  // Filter 1 on entries 12 to 15, where column 3 passes, and filter 0 with
-  // branch 0 everywhere else, so the segments cut by columns 0 and 1 merge
-  function automatic void make_quiet_lane(input int lane, input int rows, input int period,
-                                          input int passing);
+  // Filter 1 on entries 12 to 15, where columns 2 and 3 pass, and filter 0
+  // with branch 0 everywhere else, so the segments cut by columns 0 and 1
+  // merge
+  function automatic void make_quiet_lane(input int lane, input int column, input int rows,
+                                          input int period, input int passing);
     logic [47:0] bits;
     bits = '0;
     for (int entry = 12; entry < 16; entry++) bits[3*entry +: 3] = 3'b001;
     set_table(lane, bits);
     make_lane_runs(lane, rows);
-    make_quiet_column(lane, rows, period, passing);
+    make_quiet_column(lane, column, rows, period, passing);
+  endfunction
+
+  // An output run in every segment, and a range of one row where column 2
+  // fails, once in 63 rows
+  function automatic void make_sparse_lane(input int lane, input int rows);
+    logic [47:0] bits;
+    bits = config_table(lane);
+    bits[47:24] = {BRANCH_STEP, BRANCH_RANGE};
+    set_table(lane, bits);
+    make_lane_runs(lane, rows);
+    make_quiet_column(lane, 2, rows, 63, 62);
   endfunction
 
   // Mismatch: columns 0 to 2 deliver 10 rows and column 3 only 8,
@@ -1006,8 +1026,21 @@ module rpe_rate_tb;
              traffic_cycles, closed_cycles, waiting_cycles[0], empty_cycles[0], waiting_cycles[1], empty_cycles[1]);
   endtask
 
-  task automatic run_egress(input int lanes [$]);
-    rate_run(lanes, 16000, {3'd2, 3'd3, 3'd1, 3'd0}, 1'b0);
+  task automatic run_egress(input int lanes [$], input int rows);
+    rate_run(lanes, rows, FILTER_TOGGLE, 1'b0);
+    if (failed) return;
+    figure_egress();
+  endtask
+
+  // Beats and reference of every fed lane, then the traffic with the
+  // lanes taken in turn
+  task automatic send_egress();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!fed[lane]) continue;
+      make_lane_beats(lane);
+      build_reference(lane);
+    end
+    send_traffic(1'b0);
     if (failed) return;
     figure_egress();
   endtask
@@ -1032,16 +1065,45 @@ module rpe_rate_tb;
     end
     foreach (quiet[i]) begin
       fed[quiet[i]] = 1'b1;
-      make_quiet_lane(quiet[i], quiet_rows, period == 0 ? quiet_rows : period, passing);
+      make_quiet_lane(quiet[i], 3, quiet_rows, period == 0 ? quiet_rows : period, passing);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!fed[lane]) continue;
-      make_lane_beats(lane);
-      build_reference(lane);
+    send_egress();
+  endtask
+
+  // Full lanes send one output run a cycle each, the branch stepping
+  // through 0 to 3. Quiet lanes give a range and two output runs every 40
+  // rows, column 2 failing in the last row of each 40.
+  task automatic run_egress_unequal(input int full [$], input int quiet [$]);
+    power_up(1'b0);
+    make_config(BRANCH_STEP);
+    reset_traffic();
+    rows_per_lane = 12000;
+    foreach (full[i]) begin
+      fed[full[i]] = 1'b1;
+      make_lane_runs(full[i], 12000);
     end
-    send_traffic(1'b0);
-    if (failed) return;
-    figure_egress();
+    foreach (quiet[i]) begin
+      fed[quiet[i]] = 1'b1;
+      make_quiet_lane(quiet[i], 2, 15000, 40, 39);
+    end
+    send_egress();
+  endtask
+
+  // Two lanes give an output run a segment and a range every second one,
+  // the third an output run a segment and a range every 63 rows. Together
+  // they offer just over four records a cycle.
+  task automatic run_egress_kinds(input int toggled [$], input int sparse);
+    power_up(1'b0);
+    make_config(FILTER_TOGGLE);
+    reset_traffic();
+    rows_per_lane = 16000;
+    foreach (toggled[i]) begin
+      fed[toggled[i]] = 1'b1;
+      make_lane_runs(toggled[i], 16000);
+    end
+    fed[sparse] = 1'b1;
+    make_sparse_lane(sparse, 16000);
+    send_egress();
   endtask
 
   task automatic run_segments();
@@ -1256,14 +1318,21 @@ module rpe_rate_tb;
       fail($sformatf("the run is built for %0d lanes, the package gives %0d", run_lanes(run_name), LANES));
 
     case (run_name)
-      "egress_3of6":      run_egress('{0, 3, 5});
-      "egress_4of6":      run_egress('{0, 1, 4, 5});
-      "egress_3of3":      run_egress('{0, 1, 2});
+      "egress_3of6":      run_egress('{0, 3, 5}, 16000);
+      "egress_4of6":      run_egress('{0, 1, 4, 5}, 16000);
+      "egress_3of3":      run_egress('{0, 1, 2}, 16000);
+      "egress_4of7":      run_egress('{0, 1, 5, 6}, 12000);
       "egress_hold_high": run_egress_mixed('{0, 1, 2, 3}, '{4, 5}, 0, 6);
       "egress_hold_low":  run_egress_mixed('{2, 3, 4, 5}, '{0, 1}, 0, 6);
       "egress_trickle":   run_egress_mixed('{0, 1, 2, 3}, '{4, 5}, 40, 4);
+      "egress_unequal_6": run_egress_unequal('{1, 3, 4, 5}, '{0, 2});
+      "egress_unequal_7": run_egress_unequal('{1, 3, 4, 5}, '{0, 2, 6});
+      "egress_mixed_6",
+      "egress_mixed_7":   run_egress_kinds('{0, 3}, 5);
+      "egress_mixed_3":   run_egress_kinds('{0, 1}, 2);
       "segments_6",
-      "segments_3":       run_segments();
+      "segments_3",
+      "segments_7":       run_segments();
       "status_7",
       "status_6",
       "status_3":         run_status();
