@@ -116,8 +116,10 @@ RATE_RTL_DIR ?= rtl
 RATE_RTL      = $(filter-out $(RATE_RTL_DIR)/rpe_pkg.sv,$(sort $(wildcard $(RATE_RTL_DIR)/*.sv)))
 RATE_DIR     ?= build/rate
 RATE_TIMEOUT ?= 300
-RATE_RUNS    ?= egress_3of6:6 egress_4of6:6 egress_3of3:3 egress_hold_high:6 egress_hold_low:6 \
-                egress_trickle:6 segments_6:6 segments_3:3 status_7:7:0 status_3:3:1 status_6:6:1
+RATE_RUNS    ?= egress_3of6:6 egress_4of6:6 egress_3of3:3 egress_4of7:7 egress_hold_high:6 \
+                egress_hold_low:6 egress_trickle:6 egress_unequal_6:6 egress_unequal_7:7 \
+                egress_mixed_6:6 egress_mixed_3:3 egress_mixed_7:7 segments_6:6 segments_3:3 \
+                segments_7:7 status_7:7:0 status_3:3:1 status_6:6:1
 RATE_FAULT    = +stuck_addr=17 +stuck_bit=200 +stuck_value=0
 RATE_ARGS    ?=
 RATE_PENDING ?= signoff/pending
