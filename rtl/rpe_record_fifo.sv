@@ -58,6 +58,8 @@ module rpe_record_fifo
   logic                  read;
   logic                  read_room;
   logic                  in_flight;
+  logic                  head_clear;
+  logic                  double;
 
   // Flop head
   logic                  head0_valid;
@@ -104,13 +106,18 @@ module rpe_record_fifo
 
   // A push cannot wait, because the compactor has no stall, so it takes the
   // port in its own cycle. Reads use every cycle without a push to the SRAM.
-  assign bypass = push && sram_empty && !in_flight && (!head1_valid || pop);
-  assign write  = push && !bypass;
+  // A push that meets the last read in flight lands beside it when the head
+  // is empty after this cycle's pop. Sent to the SRAM instead, it would
+  // close the room and lock the merge to every second cycle.
+  assign head_clear = !head0_valid || (pop && !head1_valid);
+  assign bypass     = push && sram_empty && (in_flight ? head_clear : (!head1_valid || pop));
+  assign write      = push && !bypass;
+  assign double     = bypass && in_flight;
 
   // Read data lands in the head one cycle later
   always_comb begin
     if (in_flight) begin
-      read_room = !head0_valid || (pop && !head1_valid);
+      read_room = head_clear;
     end else begin
       read_room = !head1_valid || pop;
     end
@@ -160,16 +167,16 @@ module rpe_record_fifo
   // Flop head
   // ==========================================================================
 
-  // Bypass and SRAM read data never arrive in the same cycle
+  // With two arrivals the read data is older and takes head0
   assign incoming      = bypass || in_flight;
   assign incoming_data = in_flight ? sram_rd : push_data;
 
   assign head_count      = {1'b0, head0_valid} + {1'b0, head1_valid};
-  assign head_count_next = head_count - {1'b0, pop} + {1'b0, incoming};
+  assign head_count_next = head_count - {1'b0, pop} + {1'b0, incoming} + {1'b0, double};
 
   assign head0_shift = pop && head1_valid;
   assign head0_load  = head0_shift || (incoming && (!head0_valid || pop));
-  assign head1_load  = incoming && (head0_valid && (head1_valid || !pop));
+  assign head1_load  = double || (incoming && (head0_valid && (head1_valid || !pop)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,7 +207,7 @@ module rpe_record_fifo
   );
 
   always_ff @(posedge head1_clk) begin
-    head1_data <= incoming_data;
+    head1_data <= double ? push_data : incoming_data;
   end
 
   assign head_valid = head0_valid;
