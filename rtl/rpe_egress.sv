@@ -16,6 +16,7 @@ module rpe_egress
   input  slot_t                  bus_in,
   input  logic [LANES-1:0]       credit_req,
   output logic [LANES-1:0]       credit_grant,
+  output logic [LANES-1:0]       credit_pass,
 
   // Egress port
   output logic [EGRESS_W-1:0]    m_tdata,
@@ -63,6 +64,7 @@ module rpe_egress
   logic [LANE_W-1:0]                       last_grant;
   logic                                    decide;
   logic [LANES-1:0]                        grant;
+  logic [LANES-1:0]                        pass;
   logic [SLOT_W-1:0]                       due;
   logic [LANE_W-1:0]                       owner [SLOT_LEAD:SLOT_W-1];
   logic                                    missed;
@@ -156,9 +158,12 @@ module rpe_egress
 
   assign decide = core_ready && !mbist_mode && (credits != '0) && (active != '0);
 
-  // Grant when the slot is due at its owner's hop
+  // Grant when the slot is due at its owner's hop. A lane below the owner
+  // is told the same cycle that it may fill the slot if the owner left it
+  // empty.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
     assign grant[lane] = due[SLOT_LEAD + lane] && (owner[SLOT_LEAD + lane] == LANE_W'(lane));
+    assign pass[lane]  = due[SLOT_LEAD + lane] && (owner[SLOT_LEAD + lane] > LANE_W'(lane));
   end
 
   always_ff @(posedge clk) begin
@@ -166,8 +171,10 @@ module rpe_egress
       last_grant   <= LANE_W'(LANES - 1);
       due          <= '0;
       credit_grant <= '0;
+      credit_pass  <= '0;
     end else begin
       credit_grant <= grant;
+      credit_pass  <= pass;
       due          <= {decide, due[SLOT_W-1:1]};
       if (decide) begin
         last_grant <= chosen;

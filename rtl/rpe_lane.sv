@@ -31,8 +31,11 @@ module rpe_lane
   // Collection bus
   input  slot_t                     bus_in,
   output slot_t                     bus_out,
+  input  logic                      bus_in_next,
+  output logic                      bus_out_next,
   output logic                      credit_req,
   input  logic                      credit_grant,
+  input  logic                      credit_pass,
 
   // MBIST
   output logic                      mbist_done,
@@ -376,8 +379,11 @@ module rpe_lane
     .sel_mark_pop (sel_mark_pop),
     .bus_in       (bus_in),
     .bus_out      (bus_out),
+    .bus_in_next  (bus_in_next),
+    .bus_out_next (bus_out_next),
     .credit_req   (credit_req),
     .credit_grant (credit_grant),
+    .credit_pass  (credit_pass),
     .empty        (egress_empty)
   );
 

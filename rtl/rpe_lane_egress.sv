@@ -28,8 +28,11 @@ module rpe_lane_egress
   // Collection bus
   input  slot_t               bus_in,
   output slot_t               bus_out,
+  input  logic                bus_in_next,
+  output logic                bus_out_next,
   output logic                credit_req,
   input  logic                credit_grant,
+  input  logic                credit_pass,
 
   output logic                empty
 );
@@ -83,8 +86,11 @@ module rpe_lane_egress
   logic                            sel_coming;
   logic                            asking;
   logic                            slot;
+  logic                            passing;
+  logic                            up_valid;
   logic [1:0]                      gap;
   logic                            sparse;
+  logic                            any_closed;
   logic                            run_ready;
   logic                            sel_ready;
   logic                            offer;
@@ -106,8 +112,9 @@ module rpe_lane_egress
 
   // fill names the bank that gathers output runs and run_send the bank that
   // goes out next, so the two banks leave in the order they were filled. A
-  // bank that is sent can start again in the same cycle.
-  assign free        = ~busy | sent;
+  // closed bank that is sent can start again in the same cycle, a bank sent
+  // in the cycle that closes it cannot.
+  assign free        = ~busy | (sent & closed);
   assign spare       = !fill;
   assign run_open    = busy[fill] && !closed[fill];
   assign run_count   = run_open ? count[fill] : 3'd0;
@@ -196,8 +203,8 @@ module rpe_lane_egress
         last[b]   <= 1'b0;
         count[b]  <= 3'd0;
       end else begin
-        busy[b]   <= (busy[b] && !sent[b]) || starts[b];
-        closed[b] <= (closed[b] && !sent[b]) || closes[b];
+        busy[b]   <= (busy[b] && !sent[b]) || (starts[b] && !(sent[b] && !closed[b]));
+        closed[b] <= (closed[b] && !sent[b]) || (closes[b] && !(sent[b] && !closed[b]));
         count[b]  <= (sent[b] ? 3'd0 : count[b]) + 3'(|load[b]);
         if (closes[b]) begin
           last[b] <= marks[b];
@@ -259,9 +266,11 @@ module rpe_lane_egress
     if (rst) begin
       credit_req <= 1'b0;
       slot       <= 1'b0;
+      passing    <= 1'b0;
     end else begin
       credit_req <= asking;
       slot       <= credit_grant;
+      passing    <= credit_pass;
     end
   end
 
@@ -284,17 +293,21 @@ module rpe_lane_egress
   always_ff @(posedge clk) begin
     if (rst) begin
       sel_older <= 1'b0;
-    end else if (sel_ready != run_ready) begin
-      sel_older <= sel_ready;
+    end else if (closed[SEL] != closed[run_send]) begin
+      sel_older <= closed[SEL];
     end
   end
 
-  assign run_ready = closed[run_send];
-  assign sel_ready = closed[SEL];
-  assign offer     = run_ready || sel_ready;
-  assign insert    = slot && offer;
-  assign send_sel  = sel_ready && (!run_ready || sel_older || sparse);
-  assign send_bank = send_sel ? 2'(SEL) : 2'(run_send);
+  // A slot that finds no closed beat takes a beat that closes in its cycle.
+  // A lane below the owner fills a slot that the owner left empty, so a
+  // slot passes empty only where no lane from its owner down has a beat.
+  assign any_closed = closed[run_send] || closed[SEL];
+  assign run_ready  = closed[run_send] || (!any_closed && closes[run_send]);
+  assign sel_ready  = closed[SEL] || (!any_closed && closes[SEL]);
+  assign offer      = run_ready || sel_ready;
+  assign insert     = (slot || (passing && !up_valid)) && offer;
+  assign send_sel   = sel_ready && (!run_ready || sel_older || sparse);
+  assign send_bank  = send_sel ? 2'(SEL) : 2'(run_send);
 
   assign sent[0]   = insert && !send_sel && !run_send;
   assign sent[1]   = insert && !send_sel && run_send;
@@ -304,9 +317,9 @@ module rpe_lane_egress
   // Collection bus hop
   // ==========================================================================
 
-  // The packer grants a slot only where no beat passes, so the insert, which
-  // comes from registers, selects the hop input and the late bus_in.valid
-  // only sets the valid bit.
+  // A slot that this lane fills carries no beat from above, so the insert,
+  // which comes from this lane's flops, selects the hop input and the late
+  // bus_in.valid only sets the valid bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       hop_valid <= 1'b0;
@@ -318,7 +331,7 @@ module rpe_lane_egress
       hop_valid <= 1'b1;
       hop_kind  <= send_sel;
       hop_lane  <= 3'(LANE_ID);
-      hop_last  <= last[send_bank];
+      hop_last  <= closed[send_bank] ? last[send_bank] : marks[send_bank];
       hop_keep  <= keep[send_bank];
     end else begin
       hop_valid <= bus_in.valid;
@@ -326,6 +339,19 @@ module rpe_lane_egress
       hop_lane  <= bus_in.lane;
       hop_last  <= bus_in.last;
       hop_keep  <= bus_in.keep;
+    end
+  end
+
+  // up_valid is this hop's own copy of the valid flop above, loaded from
+  // the same inputs, so that the insert selects the 256 hop inputs from
+  // flops of this lane only and no path crosses between two clock taps.
+  assign bus_out_next = insert || bus_in.valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_valid <= 1'b0;
+    end else begin
+      up_valid <= bus_in_next;
     end
   end
 

@@ -66,8 +66,10 @@ module rpe_top
 
   // Lanes
   slot_t                                 bus [LANES+1];
+  logic [LANES:0]                        bus_next;
   logic [LANES-1:0]                      credit_req;
   logic [LANES-1:0]                      credit_grant;
+  logic [LANES-1:0]                      credit_pass;
   logic [LANES-1:0]                      lane_idle;
   logic [LANES-1:0]                      lane_err_order;
   logic [LANES-1:0]                      lane_err_mismatch;
@@ -145,7 +147,8 @@ module rpe_top
   // ==========================================================================
 
   // The collection bus runs from the last lane towards lane 0 and the packer
-  assign bus[LANES] = '0;
+  assign bus[LANES]      = '0;
+  assign bus_next[LANES] = 1'b0;
 
   for (genvar L = 0; L < LANES; L++) begin : u_lane_gen
     rpe_lane #(
@@ -167,8 +170,11 @@ module rpe_top
       .err_overflow  (lane_err_overflow[L]),
       .bus_in        (bus[L+1]),
       .bus_out       (bus[L]),
+      .bus_in_next   (bus_next[L+1]),
+      .bus_out_next  (bus_next[L]),
       .credit_req    (credit_req[L]),
       .credit_grant  (credit_grant[L]),
+      .credit_pass   (credit_pass[L]),
       .mbist_done    (lane_mbist_done[L]),
       .mbist_fail    (lane_mbist_fail[L])
     );
@@ -188,6 +194,7 @@ module rpe_top
     .bus_in       (bus[0]),
     .credit_req   (credit_req),
     .credit_grant (credit_grant),
+    .credit_pass  (credit_pass),
     .m_tdata      (m_tdata),
     .m_tkeep      (m_tkeep),
     .m_tdest      (m_tdest),
