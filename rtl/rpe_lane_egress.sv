@@ -54,6 +54,7 @@ module rpe_lane_egress
   logic [BANKS-1:0]                marks;
   logic [BANKS-1:0]                sent;
   logic [BANKS-1:0]                free;
+  logic [BANKS-1:0]                leaving;
   logic [BANKS-1:0][RECORDS-1:0]   load;
 
   // Output runs
@@ -91,6 +92,10 @@ module rpe_lane_egress
   logic [1:0]                      gap;
   logic                            sparse;
   logic                            any_closed;
+  logic                            slot_free;
+  logic                            run_closing;
+  logic                            sel_closing;
+  logic                            sel_first;
   logic                            run_ready;
   logic                            sel_ready;
   logic                            offer;
@@ -113,8 +118,10 @@ module rpe_lane_egress
   // fill names the bank that gathers output runs and run_send the bank that
   // goes out next, so the two banks leave in the order they were filled. A
   // closed bank that is sent can start again in the same cycle, a bank sent
-  // in the cycle that closes it cannot.
-  assign free        = ~busy | (sent & closed);
+  // in the cycle that closes it cannot. free is taken from the sends of
+  // closed banks alone, which come from flops, so that the closes do not
+  // loop back through it.
+  assign free        = ~busy | leaving;
   assign spare       = !fill;
   assign run_open    = busy[fill] && !closed[fill];
   assign run_count   = run_open ? count[fill] : 3'd0;
@@ -301,17 +308,31 @@ module rpe_lane_egress
   // A slot that finds no closed beat takes a beat that closes in its cycle.
   // A lane below the owner fills a slot that the owner left empty, so a
   // slot passes empty only where no lane from its owner down has a beat.
-  assign any_closed = closed[run_send] || closed[SEL];
-  assign run_ready  = closed[run_send] || (!any_closed && closes[run_send]);
-  assign sel_ready  = closed[SEL] || (!any_closed && closes[SEL]);
+  // With no bank closed no bank leaves, so the closes are formed again
+  // with free taken as ~busy, from flops only, ahead of the 256-bit select.
+  assign any_closed  = closed[run_send] || closed[SEL];
+  assign run_closing = (run_send == fill)
+                       && (((run_open || (!busy[fill] && (run_valid || run_at_mark))) && run_at_mark)
+                           || run_close_full);
+  assign sel_closing = ((sel_open || (!busy[SEL] && (sel_valid || sel_at_mark))) && sel_at_mark)
+                       || (sel_open && sel_valid && !sel_at_mark && (count[SEL] == 3'd4));
+  assign run_ready   = closed[run_send] || (!any_closed && run_closing);
+  assign sel_ready   = closed[SEL] || (!any_closed && sel_closing);
   assign offer      = run_ready || sel_ready;
-  assign insert     = (slot || (passing && !up_valid)) && offer;
+  assign insert     = slot_free && offer;
   assign send_sel   = sel_ready && (!run_ready || sel_older || sparse);
   assign send_bank  = send_sel ? 2'(SEL) : 2'(run_send);
 
   assign sent[0]   = insert && !send_sel && !run_send;
   assign sent[1]   = insert && !send_sel && run_send;
   assign sent[SEL] = insert && send_sel;
+
+  // The same sends where a bank was already closed, for free
+  assign slot_free   = slot || (passing && !up_valid);
+  assign sel_first   = closed[SEL] && (!closed[run_send] || sel_older || sparse);
+  assign leaving[0]  = slot_free && closed[0] && !run_send && !sel_first;
+  assign leaving[1]  = slot_free && closed[1] && run_send && !sel_first;
+  assign leaving[SEL] = slot_free && sel_first;
 
   // ==========================================================================
   // Collection bus hop
@@ -331,7 +352,7 @@ module rpe_lane_egress
       hop_valid <= 1'b1;
       hop_kind  <= send_sel;
       hop_lane  <= 3'(LANE_ID);
-      hop_last  <= closed[send_bank] ? last[send_bank] : marks[send_bank];
+      hop_last  <= closed[send_bank] ? last[send_bank] : (send_sel ? sel_at_mark : run_at_mark);
       hop_keep  <= keep[send_bank];
     end else begin
       hop_valid <= bus_in.valid;
