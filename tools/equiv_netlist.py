@@ -17,6 +17,8 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w$\[\]\.]+)\s*\)")
 COPY = re.compile(r"^(.*)_copy_\d+$")
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINV")
 
 
 def split_header(text, top):
@@ -50,13 +52,14 @@ def fold_gate_copies(body, gate_cells):
             if pin in connections:
                 drivers[connections[pin]] = (master, connections)
 
-    # Source of a net through buffers and inverters, with its polarity
+    # Source of a net through buffers and inverters, with its polarity. The
+    # repair also buffers data nets with hold buffers and clock inverters.
     def source(net):
         inverted = False
         for _ in range(1000):
-            if net not in drivers or not drivers[net][0].startswith(("BUF", "INV")):
+            if net not in drivers or not drivers[net][0].startswith(BUFFERS + INVERTERS):
                 break
-            inverted ^= drivers[net][0].startswith("INV")
+            inverted ^= drivers[net][0].startswith(INVERTERS)
             net = drivers[net][1]["A"]
         return (net, "inverted" if inverted else "true")
 
