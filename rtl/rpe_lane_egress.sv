@@ -364,8 +364,9 @@ module rpe_lane_egress
   end
 
   // up_valid is this hop's own copy of the valid flop above, loaded from
-  // the same inputs, so that the insert selects the 256 hop inputs from
-  // flops of this lane only and no path crosses between two clock taps.
+  // the same inputs, so that the select of the 256 hop inputs starts at
+  // flops of this lane. Only the one-bit path into the copy comes from the
+  // lanes above.
   assign bus_out_next = insert || bus_in.valid;
 
   always_ff @(posedge clk) begin
