@@ -237,7 +237,7 @@ the runs that cover them are listed below.
    * - EG-1
      - A lane asked for slots while any beat was started, so a lane holding a part-filled beat took 1/n of the slots and let them pass empty. Lanes 0 to 3 at one output run per cycle beside lanes 4 and 5 each holding one range gave 2.667 records per cycle, 2.717 where lanes 4 and 5 gave a range every 40 cycles.
      - high
-     - A lane asks only while a beat is closed, closing, starting or filling from a queue that held a record in this cycle or the last. Reusing an empty slot below its owner was built and taken out again, because its late select cost about 1,800 delay cells (run 40).
+     - A lane asks only while a beat is closed, closing, starting or filling from a queue that held a record in this cycle or the last. Reusing an empty slot below its owner was built and taken out again, because its late select cost about 1,800 delay cells (run 40). It is built again with a copy of the valid flip-flop in each hop (section 4).
      - ``make rate-check``: egress_hold_high and egress_hold_low 1.0000 beats per cycle (0.6667 before); egress_trickle 0.8741, listed as missed (runs 38, 40 and 41)
    * - EG-2
      - The plan said a lane alone keeps its full rate on three banks, but the single range bank closes a cycle after its fourth record, so a lane alone takes 0.8 ranges per cycle.
@@ -265,7 +265,50 @@ the runs that cover them are listed below.
      - None. No requirement is broken, and the wait ends when the full run queue stops the merge. It is listed as a weakness.
      - Review runs of the lane egress units only
 
-4  Runs
+4  Slot reuse and record FIFO head
+===================================
+
+The change that lets a lane below a slot's owner fill a slot that the owner
+left empty, sends a beat in the cycle that closes it, and lands a record
+FIFO push beside the last read in flight (Specification, sections 3.2 and
+3.3) was reviewed against the requirements, the plan and the RTL, with
+lint, synthesis, static timing of the synthesized netlist and simulations
+with added invariants. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The closes of a cycle entered the offer, so free, the sends, the insert, the offer and the closes formed a combinational loop in every lane egress. Lint found 114 loop problems, and the synthesized netlist had -501.7 ps of setup to the output-run FIFO, where no timing exception is allowed.
+     - high
+     - free takes only the sends of banks that were already closed, from flops, and the offer forms the closes again with free taken as ``~busy``, which is exact where no bank is closed.
+     - Lint clean, placed setup -38.1 ps against -251.8 ps, rate and bench figures unchanged (run 52)
+   * - SR-2
+     - The comments and the plan said no path of the reuse crossed between two clock taps, but the copy of the valid flip-flop in lane L is loaded through lane L+1's insert logic and from the hop of lane L+2.
+     - low
+     - The comment and the plan describe the one-bit crossing, which is timed and padded for hold like any other.
+     - Specification, section 3.3; hold of run 52
+   * - SR-3
+     - The record FIFO commit said every other rate run kept its figure, but the lowest lane of the random-order segment runs moved from 0.7013 to 0.6987 at six lanes and from 0.6705 to 0.6621 at seven.
+     - low
+     - The run record gives each change's own share of the move.
+     - runs/r26_rates_and_layout.rst
+
+Random runs of the two record FIFOs against a reference queue with marks
+(about 2,100 to 3,050 double arrivals a seed) found no error. Invariants
+added to copies of the RTL held in every bench and rate run: no two lanes
+fill one slot, the copy equals the valid flip-flop above in every cycle,
+credits plus slots in flight plus staged beats stay at 64, and no bank is
+sent that is neither closed nor closing. Random traffic at three lanes was
+not run, because the random cases are built for six lanes.
+
+5  Runs
 =======
 
 The bench runs are selected with ``+test=NAME``: ``workload``, ``mbist``,

@@ -305,19 +305,25 @@ Each rate of the block holds for traffic inside the envelope given below.
 +----------------------+------------------------------------------------------------------------+
 
 The segment rate is missed where both ports choose uniformly at random
-among the legal beats of all lanes, with two columns of each lane in half of
-its segments. Six lanes then form 0.70 to 0.74 segments per lane cycle and
-three lanes 0.89 to 0.92, against 1.000 with the lanes taken in turn. A lane
-whose column holds a backlog in its storage uses the storage's single port
-in every cycle, one write and one read per run, so its beats wait in its
-input FIFO and hold ``tready`` low while the other lanes run dry.
+among the legal beats of all lanes, with two columns of each lane in half
+of its segments. The lowest lane then forms 0.89, 0.68 and 0.66 segments
+per lane cycle at three, six and seven lanes, against 1.000 with the lanes
+taken in turn. A lane whose column holds a backlog in its storage uses the
+storage's single port in every cycle, one write and one read per run, so
+its beats wait in its input FIFO and hold ``tready`` low while the other
+lanes run dry.
 
-The egress rate is missed where four lanes produce one output run per cycle
-beside two lanes that give a range and two output runs every 40 rows: the
-egress then sends 0.87 beats per cycle (3.50 records). The four lanes are
-held to their share of the egress, their merges stop, their input FIFOs
-fill and ``tready`` closes for every lane, so a lane often has no closed
-beat when its bus slot passes.
+The egress rate is missed where busy lanes produce records at unequal
+rates, with the lanes taken in turn. Four lanes at one output run per
+segment beside two or three lanes that give three records every 40 rows
+send 3.63 to 3.91 records per cycle, and two lanes at 1.5 records per
+segment beside one at about one record send 3.83 to 3.88. A lane that
+waits for its bus slot stops its merge, because its output-run FIFO takes a
+push in every cycle and its column storage a pop every two, each on one
+SRAM port with no cycle to spare. Its input FIFO then fills and ``tready``
+closes for every lane, so other lanes often have no closed beat when a
+slot passes, and a slot that the last lane on the bus leaves empty is
+lost.
 
 The segment rate is seen at the ports only while the merge back-pressures
 the inputs. A segment counts as formed once the runs that close it have been

@@ -155,8 +155,13 @@ segment. The merge emits only in a cycle where ``out_ready`` is high.
 minus what the predicate and compactor stages can still emit. The predicate
 takes one or two stages. The compactor forms output runs and selection
 ranges, and at a batch-end token closes both and pushes a batch-end mark
-into both record FIFOs. Each record FIFO has a bypass, read priority, a
-small head in flip-flops and a mark queue of four.
+into both record FIFOs. Each record FIFO has a two-entry head in
+flip-flops, a bypass of its SRAM and a mark queue of four. The compactor
+cannot stall, so a push takes the SRAM port before a read, and the merge is
+let on only while the SRAM is empty. A push that meets the read of the last
+SRAM record lands in the head beside it where the head is empty after that
+cycle's pop. Sent to the SRAM instead, it would close the room for a cycle
+and hold the merge to every second cycle from then on.
 
 3.3  Egress
 -----------
@@ -176,7 +181,8 @@ Step   Action                                                           Place
 4      Grant sent when the slot is due at the lane's hop, carried       South strip
        back through registers
 5      Beat closed with four records and the next item known, or at     Lane channel
-       a mark (``m_tlast``), then inserted in the granted slot
+       a mark (``m_tlast``), then inserted in the granted slot, or in
+       a slot that a lane above left empty
 6      One register hop per lane to the packer                          South strip
 7      Write into the staging banks, alternately, bus first             Egress region
 8      Read back into the three-beat output stage                       West end of the strip
@@ -186,27 +192,38 @@ A grant is both a staging credit and one slot of the collection bus. A
 grant issued in cycle t lets lane L insert in t+2, and its beat reaches the
 packer in t+3+L. The packer gives each slot 3 + ``LANES`` cycles ahead, so
 that the grant for the farthest lane still leaves in time, and holds the
-owner of every slot given until it is due at that lane. Each slot therefore
-has one owner and no two inserts meet. The round robin runs over the slots
-and not over requests, so every lane that asks takes an equal share of the
-bus whatever its place on it, and a single lane takes every slot. Because ``tready`` is
-common to all lanes, the block runs at the rate of its most starved lane,
-which this equal share sets to 1/n of the bus for n busy lanes.
+owner of every slot given until it is due at that lane. Each slot has one
+owner, and only a lane below the owner may use it in the owner's place,
+so no two inserts meet. The round robin runs over the slots and not over
+requests, so every lane that asks owns an equal share of the bus whatever
+its place on it, and a single lane takes every slot. Because ``tready`` is
+common to all lanes, the block runs at the rate of its most starved lane.
+Slots that their owners leave empty go to the lanes below, so a lane near
+the packer can send more than its share and a lane far from it never
+does.
 
 A lane asks for slots while it has a beat closed, closing or starting, or
 one filling from a queue that held a record in this cycle or the last. A
 beat that waits on an empty queue asks for nothing, so a lane that holds a
-part-filled beat between rare records takes no share of the bus. A slot
-whose owner has no closed beat passes empty, and its credit returns to the
-pool when it reaches the packer. No other lane may fill it, because the
-insert selects the hop input from this lane's registers alone. The credit pool is
+part-filled beat between rare records takes no share of the bus. A lane
+that finds no closed beat in a slot it may use sends a beat that closes in
+that cycle, and a bank sent so starts again only in the next cycle. Where
+the owner sends nothing, the slot passes on empty, and the packer, which
+sends each lane below the owner a pass flag in the cycle that the slot is
+due at its hop, lets the first of them with a closed or closing beat fill
+it. A lane judges the slot from its own copy of the valid flip-flop of the
+hop above, loaded from the same inputs, so the select of its 256 hop
+inputs starts at its own registers. Only the one-bit path into that copy
+runs from the lane above, through its insert logic, and from the hop two
+lanes up. A slot that
+reaches the packer empty returns its credit to the pool. The credit pool is
 the free staging space (64 beats) minus the slots given and not yet
 arrived, at most 3 + ``LANES``, so it limits only after ``m_tready`` has
 been low. Idle lanes are given no slots.
 
-A bank that leaves in a slot takes its next record in the same cycle,
-so a lane with every slot keeps one output run per cycle on its two run
-banks. The range bank closes in the cycle after its fourth record and has
+A closed bank that leaves in a slot takes its next record in the same
+cycle, so a lane with every slot keeps one output run per cycle on its two
+run banks. The range bank closes in the cycle after its fourth record and has
 no second bank, so a lane alone takes at most 0.8 ranges per cycle, above
 the compactor's 0.5 ranges per segment. Where a run beat and a range beat
 are both closed, the kind that was ready alone most recently goes first,
@@ -247,14 +264,14 @@ Configuration shadows          4 x 64 bounds + 48 table bits                    
 Predicate stages               start, end, results, per stage                      about 140
 Compactor                      open run, open range, two record outputs            about 200
 Record FIFOs                   2 x (two-entry head, pointers, four marks)          about 400
-Lane egress beat registers     2 x (256 data + 4 keep + last + count)              528
-Collection bus hop             one slot of 266 bits                                266
+Lane egress beat banks         2 x 4 x 35 run bits, 4 x 64 range bits, state       about 550
+Collection bus hop             one slot of 266 bits, slot, pass and copy flags     269
 BIST engine and fail bits      address, state, six fail bits                       about 30
 Reset, idle, credit, errors                                                        about 50
-Total                                                                              about 5,310
+Total                                                                              about 5,340
 =============================  ==================================================  ============
 
-The storage fixed above comes to about 5,310 flip-flops a lane, against the
+The storage fixed above comes to about 5,340 flip-flops a lane, against the
 budget of about 4,000 flip-flops and 12,000 cells a lane. The input FIFO has
 the five entries that section 3.1 requires, no more.
 
@@ -392,7 +409,7 @@ Gate (per instance)                         Registers                        Ena
 ``rpe_record_fifo`` head 0, head 1          record heads                     head loaded
 ``rpe_record_fifo`` marks                   four batch-end marks             mark pushed
 ``rpe_compactor`` start, end                range start, last end            range starts, segment valid
-``rpe_lane_egress`` record, data            beat records, hop data           record loaded, offer or bus valid
+``rpe_lane_egress`` record, data            beat records, hop data           record loaded, insert or bus valid
 ``rpe_egress`` tags                         eight 10-bit beat tags           staging write to the group
 ``rpe_egress`` output data                  256-bit output stage entry       entry fetched
 ``rpe_lane_config`` bounds, table           lane shadows                     update load (no local reset)
