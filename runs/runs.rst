@@ -61,6 +61,9 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 48   b4141be   sign-off   +23.5 ps         +29.0 ps         0           +8.9 ps   0     0          129,895  65 %          r25_clock_slew_and_views.rst
 49   686e1ae   scan       \-               \-               \-          \-        \-    \-         \-       \-            r25_clock_slew_and_views.rst
 50   see rec.  routing    +17.3 ps         +18.0 ps         0           +9.6 ps   0     0          130,996  65 %          r25_clock_slew_and_views.rst
+51   abc5668   rates      \-               \-               \-          \-        \-    \-         \-       \-            r26_rates_and_layout.rst
+52   02538df   routing    +9.6 ps          +9.6 ps          0           +9.5 ps   0     0          131,955  66 %          r26_rates_and_layout.rst
+53   02538df   sign-off   +9.7 ps          +9.7 ps          0           +9.0 ps   0     0          131,955  66 %          r26_rates_and_layout.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -109,7 +112,11 @@ the clock slew mended, and run 48 the whole rebuild by ``make signoff``
 from a clean checkout of b4141be, whose routed DEF is byte for byte that of
 run 47. Run 49 is the shift check and the cut-chain check on one simulator
 thread, on the netlist of run 47, and run 50 a trial of run 47 with tree
-wires of 80 um at most (r25_clock_slew_and_views.rst). Routed slack in this table is the flow's own
+wires of 80 um at most (r25_clock_slew_and_views.rst). Run 51 is the rate
+testbench with seven new runs on the RTL before and after the record FIFO
+and slot reuse mends, with trial changes on copies of the RTL, run 52 the
+whole layout of commit 02538df and run 53 its sign-off
+(r26_rates_and_layout.rst). Routed slack in this table is the flow's own
 extraction; the sign-off runs on runs 15 and 16 are in r09_signoff.rst,
 those on runs 18 and 19 in r10_clean_signoff.rst. Routed runs give setup at SS and the
 worst hold of any mode at FF; placed runs give the synthesized cell count
@@ -121,5 +128,6 @@ Run 2's overflow is the placer's routability estimate, runs 3, 7, 11, 14 and
 hold-repair delay cells and exclude fillers and taps.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` in run 26; later whole runs are judged
-against it within 2%.
+written by ``signoff run --record`` in run 53; later whole runs are judged
+against it within 2%. Release 1.1's figures, from run 26, stay at its
+commit, cb5b1de.
