@@ -37,6 +37,7 @@ module rpe_ingress
   logic [LANES-1:0][CREDIT_W-1:0]        credits;
   logic [LANES-1:0][CREDIT_W-1:0]        credits_next;
   logic [LANES-1:0]                      room;
+  logic [LANES-1:0]                      room_held;
   logic                                  open;
 
   // ==========================================================================
@@ -101,6 +102,19 @@ module rpe_ingress
 
     assign credits_next[lane] = returned - CREDIT_W'(take0) - CREDIT_W'(take1);
 
+    // With tready low, a beat on a port stays there into the next cycle,
+    // so it claims room in its own lane alone. A port with no beat may
+    // bring one for any lane and claims room in each.
+    logic claim0;
+    logic claim1;
+    logic room_any;
+
+    assign claim0   = !s_tvalid[0] || (s_tdest[0][4:2] == 3'(lane));
+    assign claim1   = !s_tvalid[1] || (s_tdest[1][4:2] == 3'(lane));
+    assign room_any = returned != '0;
+
+    assign room_held[lane] = (claim0 && claim1) ? room_none : ((claim0 || claim1) ? room_any : 1'b1);
+
     always_comb begin
       case ({take1, take0})
         2'b00:   room[lane] = room_none;
@@ -127,13 +141,15 @@ module rpe_ingress
   end
 
   // Both ports may send to one lane in one cycle, so every lane must keep two
-  // credits after this cycle's beats and returns.
+  // credits after this cycle's beats and returns. While the ports are closed
+  // the beats that wait on them are known, and they open where those beats
+  // fit, so that one full lane does not hold back the others.
   for (genvar port = 0; port < 2; port++) begin : g_ready
     always_ff @(posedge clk) begin
       if (rst || port_close) begin
         s_tready[port] <= 1'b0;
       end else begin
-        s_tready[port] <= open && (&room);
+        s_tready[port] <= open && (s_tready[0] ? (&room) : (&room_held));
       end
     end
   end
