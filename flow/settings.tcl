@@ -153,12 +153,13 @@ set route_iterations    64
 # ----------------------------------------------------------------------------
 
 # The margins stay small, since they only cover the difference between this
-# extraction and sign-off's own, in ps.
+# extraction and sign-off's own, in ps. The setup margin also holds setup at
+# SS to release 1.1's +8.0 ps, which routing alone missed in run 55.
 # Sign-off's extraction read slews up to 8% above the flow's own (run 16),
 # so the design rules are repaired with a margin after routing.
 set slew_margin         15
 set cap_margin          15
-set eco_setup_margin    5
+set eco_setup_margin    10
 set eco_hold_margin     3
 
 # ----------------------------------------------------------------------------
