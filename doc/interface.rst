@@ -94,13 +94,29 @@ A beat is transferred at a rising ``clk`` edge where ``tvalid`` and
 ``tready`` of its port are both high. The data mover keeps to AXI4-Stream:
 once ``tvalid`` is high, it and the payload stay unchanged until the
 transfer. ``s0_tready`` and ``s1_tready`` are loaded from one condition at
-every edge, so they are equal in every cycle, and they never depend on
-``tvalid``. While they are high, a beat on either port for any lane is
-accepted, and both ports may address the same lane in the same cycle.
+every edge, so they are equal in every cycle. While they are high, a beat
+on either port for any lane is accepted, and both ports may address the
+same lane in the same cycle.
 
 ``tready`` is high only while the block is out of reset, configured
-(section 7.4) and not in MBIST mode, and every lane has room for two more
-beats after the beats accepted in the current cycle. The credit loop is
+(section 7.4) and not in MBIST mode. It is then loaded at each edge by the
+rule below, in which room counts the free entries of a lane's input FIFO
+less the beats on their way to it.
+
+==================  =========================================================
+``tready`` before   ``tready`` after the edge is high where
+==================  =========================================================
+high                every lane has room for two more beats after the beats
+                    accepted in the cycle
+low                 every lane has room for the beats that wait for it on
+                    the ports, and for one more beat for each port whose
+                    ``tvalid`` is low
+==================  =========================================================
+
+The second row reads ``tvalid`` and ``tdest`` of the cycle before the edge,
+and relies on a waiting beat staying unchanged. A full lane therefore holds
+the ports only while a beat for it waits. The ports close only by the first
+row, so they close at one room threshold. The credit loop is
 short enough that a lane which passes each beat on in the cycle after it
 arrives keeps up with one beat per cycle on one port, with ``tready`` high in
 every cycle. This holds at the farthest lane (lane 5).
@@ -306,24 +322,34 @@ Each rate of the block holds for traffic inside the envelope given below.
 
 The segment rate is missed where both ports choose uniformly at random
 among the legal beats of all lanes, with two columns of each lane in half
-of its segments. The lowest lane then forms 0.89, 0.68 and 0.66 segments
+of its segments. The lowest lane then forms 0.916, 0.745 and 0.713 segments
 per lane cycle at three, six and seven lanes, against 1.000 with the lanes
-taken in turn. A lane whose column holds a backlog in its storage uses the
-storage's single port in every cycle, one write and one read per run, so
-its beats wait in its input FIFO and hold ``tready`` low while the other
-lanes run dry.
+taken in turn. Under a random choice each lane gets its share of the beats
+only on average, and the lead of one lane over another grows over a batch
+like a random walk. A lane that falls behind by more than it holds runs
+dry, while the lanes ahead are full and hold the ports on their waiting
+beats. A column that holds a backlog uses its storage's single port in
+every cycle, one write and one read per run, so a lane holds its lead only
+in its five-entry input FIFO and the column write stages. A queue model of
+the ports alone (``scripts/lane_order_bound.py``) gives the lowest of six
+lanes 0.78 with five beats of buffer a lane, 0.95 with 40 and 0.98 with 160,
+so no buffer that fits the block gives one segment per cycle in every lane
+under this order.
 
 The egress rate is missed where busy lanes produce records at unequal
 rates, with the lanes taken in turn. Four lanes at one output run per
 segment beside two or three lanes that give three records every 40 rows
-send 3.63 to 3.91 records per cycle, and two lanes at 1.5 records per
-segment beside one at about one record send 3.83 to 3.88. A lane that
-waits for its bus slot stops its merge, because its output-run FIFO takes a
-push in every cycle and its column storage a pop every two, each on one
-SRAM port with no cycle to spare. Its input FIFO then fills and ``tready``
-closes for every lane, so other lanes often have no closed beat when a
-slot passes, and a slot that the last lane on the bus leaves empty is
-lost.
+send 3.75 to 3.88 records per cycle, and two lanes at 1.5 records per
+segment beside one at about one record send 3.84 to 3.87. A lane that waits
+for its bus slot stops its merge, because its output-run FIFO takes a push
+in every cycle and its column storage a pop every two, each on one SRAM port
+with no cycle to spare, and the merge restarts too late for its next slot.
+A quiet lane asks for slots as soon as a record arrives, and the slots that
+the last lane on the bus leaves empty are lost. In the second case the
+third lane also needs 6% more beats on port 0 for each row than the other
+two, whose full input FIFOs hold the ports while the lanes are taken in
+turn, so that lane runs at 0.940 of the others with any finite buffer and
+the traffic gives at most 3.955 records per cycle.
 
 The segment rate is seen at the ports only while the merge back-pressures
 the inputs. A segment counts as formed once the runs that close it have been

@@ -115,7 +115,10 @@ latency is r + 1, 4 or 5 cycles, within the data mover's skid depth of 5.
 ``tready`` is loaded from the next value of every counter, which already
 counts the beats accepted and the credits returned in the current cycle, so
 no register is added to the loop. When both ports address one lane in one
-cycle, port 0's beat is written first.
+cycle, port 0's beat is written first. While ``tready`` is low, the beats
+waiting on the ports stay unchanged, so the ports open again as soon as
+those beats fit (Interface specification, section 3.2), and a full lane
+holds them only while a beat for it waits.
 
 3.2  Lane
 ---------
@@ -196,8 +199,9 @@ owner of every slot given until it is due at that lane. Each slot has one
 owner, and only a lane below the owner may use it in the owner's place,
 so no two inserts meet. The round robin runs over the slots and not over
 requests, so every lane that asks owns an equal share of the bus whatever
-its place on it, and a single lane takes every slot. Because ``tready`` is
-common to all lanes, the block runs at the rate of its most starved lane.
+its place on it, and a single lane takes every slot. Because the lanes
+share the ports, a lane that waits for slots holds back the lanes whose
+beats wait behind its own.
 Slots that their owners leave empty go to the lanes below, so a lane near
 the packer can send more than its share and a lane far from it never
 does.
@@ -331,7 +335,10 @@ measured 107,680 is under the latter, so the lane count stays at 6. The
 of the fixed storage costs about three cells in this library (the QN-only
 flip-flop, its inverter and its load logic). Synthesis at medium effort gave
 110,337 cells for the same RTL, so the high effort of the synthesis script
-is part of the fit.
+is part of the fit. The RTL of commit 043e6b9 synthesizes to 110,718 cells,
+against 108,792 for the commit before it, with 0.2% more area, because the
+synthesis sized the block afresh around a new worst path. Sign-off ran on it
+whole (runs/ run 57).
 
 The area after the scan swap counts every flip-flop as SDFHx1 (0.3645 um2
 against 0.2916 um2 for DFFHQNx1), except the 12 synchronizer flip-flops that

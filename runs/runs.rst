@@ -64,6 +64,9 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 51   abc5668   rates      \-               \-               \-          \-        \-    \-         \-       \-            r26_rates_and_layout.rst
 52   02538df   routing    +9.6 ps          +9.6 ps          0           +9.5 ps   0     0          131,955  66 %          r26_rates_and_layout.rst
 53   02538df   sign-off   +9.7 ps          +9.7 ps          0           +9.0 ps   0     0          131,955  66 %          r26_rates_and_layout.rst
+54   043e6b9   rates      \-               \-               \-          \-        \-    \-         \-       \-            r27_ready_rule_and_rate_limits.rst
+55   043e6b9   routing    +6.3 ps          +6.3 ps          0           +9.4 ps   0     121 edges  133,965  66 %          r27_ready_rule_and_rate_limits.rst
+56   38c054c   routing    +10.7 ps         +10.7 ps         0           +9.4 ps   0     121 edges  133,965  66 %          r27_ready_rule_and_rate_limits.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
