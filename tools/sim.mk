@@ -164,6 +164,28 @@ rate-check:
 	echo "$$count runs, $$open open, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
 
+# ----------------------------------------------------------------------------
+# Record FIFOs alone
+# ----------------------------------------------------------------------------
+
+# Random pushes with the compactor's spill and a consumer that stops in
+# bursts, through the output-run FIFO and the selection queue.
+# QUEUE_RTL_DIR points the RTL files at another folder.
+QUEUE_RTL_DIR ?= rtl
+QUEUE_DIR     ?= build/queue
+QUEUE_RTL      = $(filter-out $(QUEUE_RTL_DIR)/rpe_pkg.sv,$(sort $(wildcard $(QUEUE_RTL_DIR)/*.sv)))
+
+.PHONY: queue-check
+
+queue-check:
+	@set -f; mkdir -p $(QUEUE_DIR)/logs; \
+	printf '%s\n' $(QUEUE_RTL_DIR)/rpe_pkg.sv $(QUEUE_RTL) $(MODEL_FILES) \
+	  tb/rpe_queue_tb.sv > $(QUEUE_DIR)/queue.f; \
+	tools/sim_run.sh $(QUEUE_DIR)/logs/queue_$(SEED).log 'QUEUE PASS' \
+	  $(SIM_ENV) timeout 300 $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  --cache $(QUEUE_DIR)/cache -f $(QUEUE_DIR)/queue.f --top rpe_queue_tb --seed $(SEED) \
+	  +seed=$(SEED) +period_ns=$(SIM_PERIOD) < /dev/null
+
 .DEFAULT_GOAL := $(sim_including_goal)
 
 include tools/trace.mk
