@@ -36,6 +36,7 @@ step() {
 step model       python3 model/test_model.py
 step cases       bash -c 'python3 model/gen_cases.py > build/ci/gen.txt && git diff --quiet --exit-code tests/cases'
 step rate        make rate-check
+step queue       make queue-check
 
 # The sign-off of the sources runs beside the flow and is judged after it.
 rm -f build/ci/signoff_rtl.status

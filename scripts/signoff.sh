@@ -63,6 +63,7 @@ step scan        scan_shift          make scan-check
 step scan_cut    ""                  make scan-check-cut
 step reset       reset_unknown       make reset-check
 step rate        ""                  make rate-check
+step queue       ""                  make queue-check
 step slvt        ""                  python3 scripts/slvt_share.py build/pnr/6_final.v
 step targets     ""                  make check-targets
 step clock_slew  clock_slew          make clock-slew
