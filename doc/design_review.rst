@@ -308,7 +308,38 @@ credits plus slots in flight plus staged beats stay at 64, and no bank is
 sent that is neither closed nor closing. Random traffic at three lanes was
 not run, because the random cases are built for six lanes.
 
-5  Runs
+5  Ingress ready rule
+=====================
+
+The rule that opens the input ports for the beats that wait on them
+(Interface specification, section 3.2) was reviewed against the plan, the
+interface and the RTL, with a random test of the ingress and lane FIFOs
+alone (about 290,000 cycles with long lane stalls, beats for lanes that do
+not exist and data mover resets), a directed test, the bench's workload,
+resets and credit runs and the reset check. No lane FIFO took more than
+five beats and no credit counter wrapped. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The interface and the plan said that a full lane holds the ports only while a beat for it waits. A port with no beat claims room in every lane, so with one port idle and lane 0 full the ports stayed closed for nine cycles with no beat waiting for lane 0.
+     - low
+     - Both documents say that a full lane also holds the ports while either port presents no beat.
+     - Interface specification, section 3.2; Specification, section 3.1
+   * - RR-2
+     - A comment of the sign-off testbench gives the number of cycles from one closing of the ports to the next in the merge phase, which the rule changes (2,084 closings against 298 in the workload). The figure stays 1.000000, with a window of 5,820 cycles against 5,860.
+     - low
+     - None, because the sign-off testbench stays as it is.
+     - Workload run of the bench (runs 54 and 57)
+
+6  Runs
 =======
 
 The bench runs are selected with ``+test=NAME``: ``workload``, ``mbist``,

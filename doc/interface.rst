@@ -115,8 +115,8 @@ low                 every lane has room for the beats that wait for it on
 
 The second row reads ``tvalid`` and ``tdest`` of the cycle before the edge,
 and relies on a waiting beat staying unchanged. A full lane therefore holds
-the ports only while a beat for it waits. The ports close only by the first
-row, so they close at one room threshold. The credit loop is
+the ports while a beat for it waits or while either port presents no beat.
+The ports close only by the first row, so they close at one room threshold. The credit loop is
 short enough that a lane which passes each beat on in the cycle after it
 arrives keeps up with one beat per cycle on one port, with ``tready`` high in
 every cycle. This holds at the farthest lane (lane 5).

@@ -117,8 +117,9 @@ counts the beats accepted and the credits returned in the current cycle, so
 no register is added to the loop. When both ports address one lane in one
 cycle, port 0's beat is written first. While ``tready`` is low, the beats
 waiting on the ports stay unchanged, so the ports open again as soon as
-those beats fit (Interface specification, section 3.2), and a full lane
-holds them only while a beat for it waits.
+those beats fit, with room for one more beat in every lane for each port
+that presents none (Interface specification, section 3.2). A full lane then
+holds them while a beat for it waits or while either port is idle.
 
 3.2  Lane
 ---------
