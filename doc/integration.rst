@@ -164,17 +164,17 @@ Port registers from the mean arrival         +13.1 ps    -9.5 ps     30 ps      
 
 Release 1.2 shortens the ``clk`` tree, so the point of the tile's tree at
 which the data mover's registers must be clocked moves earlier. The figures
-of its layout (run 52) are listed below beside those of release 1.1. The
+of its layout (run 56) are listed below beside those of release 1.1. The
 port budgets of section 3 are unchanged, because they count from the mean
 arrival.
 
 ===========================================  ==========  ==========  ==========  ==========
-Figure (release 1.2, run 52)                 SS          FF          Limit       Change
+Figure (release 1.2, run 56)                 SS          FF          Limit       Change
 ===========================================  ==========  ==========  ==========  ==========
-``clk`` insertion delay, mean at registers   521.3 ps    318.3 ps    none        -33.7 ps SS
-``ring_clk`` insertion delay, mean           492.4 ps    301.3 ps    none        -62.0 ps SS
-Port registers from the mean arrival         +9.4 ps     +7.2 ps     30 ps
-SRAM clock pins from the mean arrival        +0.3 ps     -2.0 ps     none
+``clk`` insertion delay, mean at registers   533.8 ps    325.3 ps    none        -21.2 ps SS
+``ring_clk`` insertion delay, mean           522.5 ps    314.0 ps    none        -31.9 ps SS
+Port registers from the mean arrival         +20.9 ps    +16.2 ps    30 ps
+SRAM clock pins from the mean arrival        -7.3 ps     -4.6 ps     none
 ===========================================  ==========  ==========  ==========  ==========
 
 The sign-off of run 19 measured a clock skew of 51.9 ps over the whole
@@ -267,7 +267,7 @@ Pin               Dir  Connected to                       Behaviour
 
 Each of the 16 chains holds 2,284 or 2,285 SDFHx1 flip-flops, a balance of
 0.04% (run 19), and 2,288 or 2,289 in the layout of the main branch
-(run 52). The cell has only an inverting output, and a chain of odd
+(run 56). The cell has only an inverting output, and a chain of odd
 length therefore returns its data complemented. Chain 0 begins with the ring
 flip-flops and reaches its ``clk`` flip-flops through a DLLx1 lockup latch on
 ``ring_clk`` (``scan_lockup_0``). The latch adds no shift cycle, and no other
@@ -320,8 +320,8 @@ VDD     3% (21 mV)      1.54% (10.8 mV)     19, sign-off
 VSS     3% (21 mV)      1.17% (8.2 mV)      19, sign-off
 ======  ==============  ==================  =============
 
-On the layout of the main branch the drop is 1.39% (9.7 mV) on VDD and
-1.21% (8.5 mV) on VSS (run 53, sign-off).
+On the layout of the main branch the drop is 1.46% (10.2 mV) on VDD and
+1.22% (8.5 mV) on VSS (run 57, sign-off).
 
 The drop is an estimate, for the reason given in section 8.
 
@@ -334,9 +334,9 @@ run, as given below for release 1.1 and for the layout of the main branch.
 =================================  ===========  ===========  =============
 Figure                             Release 1.1  Main branch  Run
 =================================  ===========  ===========  =============
-Power on the workload, TT          247.8 mW     244.1 mW     19, 53
-SRAM macros within it              200.9 mW     200.7 mW     19, 53
-Clock, sequential, combinational   46.9 mW      43.4 mW      32, 53
+Power on the workload, TT          247.8 mW     242.9 mW     19, 57
+SRAM macros within it              200.9 mW     200.7 mW     19, 57
+Clock, sequential, combinational   46.9 mW      42.3 mW      32, 57
 =================================  ===========  ===========  =============
 
 The figure is an estimate, because the SRAMs have typical views only. The
@@ -387,9 +387,9 @@ release 1.0 changed a layout source. The sign-off check ``rebuilt`` compares
 each committed view with the one just built. After a committed change of the
 layout, ``make views-update`` rebuilds and checks the views and copies them
 into views/, where they are committed on their own. The committed views are
-those of release 1.2's layout, layout commit 02538df (run 52). Their Liberty
+those of release 1.2's layout, layout commit 38c054c (run 56). Their Liberty
 models are within 1.7 ps of flat timing in ``func`` at SS, 1.5 ps at TT and
-1.0 ps at FF. Release 1.1's views are kept at its commit, cb5b1de.
+0.9 ps at FF. Release 1.1's views are kept at its commit, cb5b1de.
 
 ``make views`` also checks each view against the routed flow and stops on a
 failure. The SDC of each mode is read back with the netlist and SPEF views

@@ -74,7 +74,7 @@ Chains                                 Flip-flops      ``scan_out``
 =====================================  ==============  ==================
 
 Chain 0 holds 1,908 ``ring_clk`` and 376 ``clk`` flip-flops (run 15). The
-layout of the main branch (run 52) has 36,618 scan flip-flops. Its chains
+layout of the main branch (run 56) has 36,618 scan flip-flops. Its chains
 0, 2, 5, 8, 10 and 13 hold 2,288 and return data as shifted in, the others
 hold 2,289 and return it complemented, and chain 0 holds 1,908 ``ring_clk``
 and 380 ``clk`` flip-flops. Shift runs as follows.

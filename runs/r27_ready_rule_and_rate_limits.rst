@@ -152,3 +152,75 @@ routed netlist proved equivalent to the RTL and every view check passing.
 The floorplan (16 chains of 2,288 or 2,289 flip-flops), timing, SRAM
 stripe, clock, clock slew and target checks pass, the last with the routed
 cells and the insertion open as listed.
+
+5  Mutants and the record FIFO testbench
+========================================
+
+Sign-off's mutant check in the CI run of commit b6f25ba caught 26 of 30 and
+18 of 20, against 26 and 19 on commit 02538df (run 53). The new survivor
+inverts ``head_clear`` in the selection queue of lane 1, which lets a read of
+the SRAM start while the head may have no room for its data. The sign-off
+testbench did not catch it, and the rate runs showed only a lower figure in
+egress_mixed_3 (0.9546 against 0.9598) when it was planted by hand into that
+instance alone. ``make queue-check`` (commit d16a32c) drives both record
+FIFOs alone with a producer that pushes up to four records after the room
+falls and a consumer that stops in bursts. It passes on the RTL with seeds 1
+and 2 (16,353 and 16,640 records) and fails with the mutant planted in the
+module: ``QUEUE FAIL: queue 1: record 22 is c7d82aad00000035, expected
+5144bff400000030 (cycle 76)``. It runs in CI and in ``make signoff`` from
+commit abc0947. The other survivors are those of run 53.
+
+6  Sign-off
+===========
+
+Run 57 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` from a clean clone of
+commit b6f25ba with an empty build folder. Its synthesis and routed DEF are
+byte for byte those of run 56. Every own step up to the clock slew passed:
+synthesis, flow, views, Liberty ports, committed views, IR sources, clock,
+floorplan, timing, SRAM stripes, scan (16 chains, 1,155 s), cut chain
+(1,189 s), reset, rate (with its listed misses), SLVT, targets (with theirs)
+and clock slew. As the ``signoff`` step began, the machine's disk filled with
+scratch files of earlier trials and a CI run beside it, and every process
+stopped. The scratch files were removed, and the two remaining steps were
+run by hand on the same build with the commands of ``scripts/signoff.sh``:
+``signoff run signoff/rpe.toml --out build/signoff/rpe --record -j 4`` (about
+1 hour 48 minutes) and ``make check-power-goal`` on its activity. Its main
+figures are listed below.
+
+==========================================  ===========================================
+Check                                       Run 57
+==========================================  ===========================================
+verdict                                     ``SIGNOFF OPEN``, 28 passed, open goals and
+                                            faults (listed)
+slack                                       54 of 54, setup +11.2 ps at SS (``s0_tdest[3]``
+                                            to a lane credit), hold +8.95 ps at FF
+bench, coverage, gatesim                    16 of 16, 3 of 3, 24 of 24
+mutants                                     26 of 30 and 18 of 20 caught
+drc, lvs, routing, ir, electrical           pass; DRC on 159 of 792 windows, 84,950
+                                            stock markers not judged
+clocks, sdc, constrained, exceptions        pass
+rebuilt, lock, equiv, rtl, crossings        pass
+goals                                       ``logic_and_clock_power_mw`` 42.274 against
+                                            42.23 (listed)
+faults                                      7 of 8; ``clock_tree_upsized`` cannot be
+                                            judged while the goal is missed (listed)
+``power_mw``                                242.93 mW
+own power estimate                          42.77 mW (15.46, 15.68, 11.63), fail (listed)
+==========================================  ===========================================
+
+Sign-off's power groups are 15.07 mW of clock, 15.65 mW of sequential and
+11.56 mW of combinational power, against 16.05, 15.70 and 11.69 mW in run
+53. The clock power fell by 1.0 mW with the clock scripts unchanged, and the
+goal is now missed by 0.04 mW. The hold at FF, +8.95 ps on a scan link
+between two egress record registers of lane 3, misses release 1.2's target
+of +9.0 ps by 0.05 ps, where run 53 gave +9.005 ps, and is listed again as
+target_hold_ff. ``--record`` wrote run 57's figures to runs/signoff.csv.
+
+7  Not run
+==========
+
+No ``make signoff`` ran whole without the stop of section 6. The release run
+was not made, since signoff/pending is not empty. The MBIST sweep was not run
+again, because no change touched the BIST paths. ``make queue-check`` is not
+part of run 57, whose commit predates it; it passed on the main branch
+(section 5) and in CI.

@@ -67,6 +67,7 @@ Run  Commit    Stage      Setup WNS func   Setup WNS mbist  Setup TNS   Hold WNS
 54   043e6b9   rates      \-               \-               \-          \-        \-    \-         \-       \-            r27_ready_rule_and_rate_limits.rst
 55   043e6b9   routing    +6.3 ps          +6.3 ps          0           +9.4 ps   0     121 edges  133,965  66 %          r27_ready_rule_and_rate_limits.rst
 56   38c054c   routing    +10.7 ps         +10.7 ps         0           +9.4 ps   0     121 edges  133,965  66 %          r27_ready_rule_and_rate_limits.rst
+57   b6f25ba   sign-off   +11.2 ps         +11.2 ps         0           +8.95 ps  0     121 edges  133,965  66 %          r27_ready_rule_and_rate_limits.rst
 ===  ========  =========  ===============  ===============  ==========  ========  ====  =========  =======  ============  =======================================
 
 Runs 10 to 12 were made on working copies between commits b54aa2a and
@@ -131,6 +132,6 @@ Run 2's overflow is the placer's routability estimate, runs 3, 7, 11, 14 and
 hold-repair delay cells and exclude fillers and taps.
 
 runs/signoff.csv holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` in run 53; later whole runs are judged
+written by ``signoff run --record`` in run 57; later whole runs are judged
 against it within 2%. Release 1.1's figures, from run 26, stay at its
 commit, cb5b1de.
